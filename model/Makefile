@@ -1,0 +1,4 @@
+MODEL_DIR := .
+MODEL_BUILD := ../build/model
+
+include model.mk
