@@ -1,0 +1,101 @@
+module llr_port_pcs (
+  input  logic         pcs_clk,
+  input  logic         pcs_rst_n,
+
+  input  logic [255:0] pcs_rx_data,
+  input  logic         pcs_rx_valid,
+  input  logic         pcs_rx_sop,
+  input  logic         pcs_rx_eop,
+  input  logic         pcs_rx_link_up,
+
+  output logic [255:0] pcs_tx_data,
+  output logic         pcs_tx_valid,
+  output logic         pcs_tx_sop,
+  output logic         pcs_tx_eop,
+  input  logic         pcs_tx_ready,
+
+  output logic         rx_write_valid,
+  output logic [257:0] rx_write_data,
+  input  logic         rx_write_full,
+
+  input  logic         tx_read_empty,
+  input  logic [257:0] tx_read_data,
+  output logic         tx_read_pop
+);
+
+  // receive port registers
+  logic [255:0] rx_data;
+  logic         rx_valid;
+  logic         rx_sop;
+  logic         rx_eop;
+  logic         link_up;
+  logic         dropping;
+
+  always_ff @(posedge pcs_clk) begin
+    rx_data <= pcs_rx_data;
+    rx_sop <= pcs_rx_sop;
+    rx_eop <= pcs_rx_eop;
+  end
+
+  always_ff @(posedge pcs_clk) begin
+    if (!pcs_rst_n) begin
+      rx_valid <= 1'b0;
+      link_up <= 1'b0;
+    end else begin
+      rx_valid <= pcs_rx_valid;
+      link_up <= pcs_rx_link_up;
+    end
+  end
+
+  // a full fifo drops the rest of the packet up to the next sop
+  logic rx_accept;
+
+  assign rx_accept = rx_valid & link_up & ~rx_write_full & (rx_sop | ~dropping);
+  assign rx_write_valid = rx_accept;
+  assign rx_write_data = {rx_data, rx_sop, rx_eop};
+
+  always_ff @(posedge pcs_clk) begin
+    if (!pcs_rst_n) begin
+      dropping <= 1'b0;
+    end else if (rx_valid) begin
+      if (!link_up || rx_write_full) begin
+        dropping <= 1'b1;
+      end else if (rx_sop) begin
+        dropping <= 1'b0;
+      end
+    end
+  end
+
+  // transmit port registers, words are discarded while the link is down
+  logic take;
+
+  assign take = ~pcs_tx_valid | pcs_tx_ready;
+  assign tx_read_pop = ~tx_read_empty & (take | ~link_up);
+
+  always_ff @(posedge pcs_clk) begin
+    if (!pcs_rst_n) begin
+      pcs_tx_valid <= 1'b0;
+    end else if (!link_up) begin
+      pcs_tx_valid <= 1'b0;
+    end else if (take) begin
+      pcs_tx_valid <= ~tx_read_empty;
+    end
+  end
+
+  always_ff @(posedge pcs_clk) begin
+    if (take) begin
+      pcs_tx_data <= tx_read_data[257:2];
+    end
+  end
+
+  always_ff @(posedge pcs_clk) begin
+    if (!pcs_rst_n) begin
+      pcs_tx_sop <= 1'b0;
+      pcs_tx_eop <= 1'b0;
+    end else if (take) begin
+      pcs_tx_sop <= tx_read_data[1] & ~tx_read_empty;
+      pcs_tx_eop <= tx_read_data[0] & ~tx_read_empty;
+    end
+  end
+
+endmodule
