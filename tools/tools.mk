@@ -1,0 +1,50 @@
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+KIT_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,\
+  $(KIT_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(KIT_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(KIT_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz)
+
+# synthesis: $(call synthesize,TOP,OUT_DIR,SDC,SOURCES); the tile reads PARTITION_VIEW if set
+synthesize = PARTITION_VIEW=$(PARTITION_VIEW) gatesyn tools/synth.tcl $(1) $(2) $(3) $(4) > $(2)/synth.log 2>&1 \
+  || { tail -n 30 $(2)/synth.log; false; }; grep -E '^(cells|registers|area) |FLOW-04[012]' $(2)/synth.log
+
+# equivalence reference: $(call equiv_reference,TOP,OUT_FILE,SOURCES)
+equiv_reference = gatesyn ref --top $(1) $(addprefix --lib ,$(SLOW_LIBS)) -o $(2) --findings $(2).findings $(3)
+
+# equivalence job: $(call equiv_job,TOP,CLOCKS,JOB_FILE); inputs lie in in/ beside the job.
+# Where the reference holds an x, the netlist may take any value there.
+define equiv_job
+{ echo "input_paths:"; \
+  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+  echo "verilog_design1_top: $(1)"; \
+  echo "verilog_design2_top: $(1)"; \
+  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(foreach lib,$(SLOW_LIBS),'$(lib)'))]"; \
+  echo "ignored_cells: [TAPCELL_ASAP7_75t_R, TAPCELL_ASAP7_75t_L, TAPCELL_ASAP7_75t_SL]"; \
+  echo "mode: replace"; \
+  echo "golden_x: $$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(dir $(3))in/ref.v.findings && echo dont_care || echo free)"; \
+  echo "coarse_cells: true"; \
+  echo "clock: [$(subst $(space),$(comma)$(space),$(2))]"; \
+  echo "control_rule: off"; \
+  echo "hints: ['in/stages']"; \
+  echo "budget_wall_s: 1200"; \
+  echo "threads: 4"; \
+  echo "report_json: report.json"; \
+  echo "log_file: equiv.log"; } > $(3)
+endef
+
+# equivalence run: $(call equiv_run,JOB_DIR); only exit 0 is a proof
+equiv_run = cd $(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 \
+  || { tail -n 5 run.log; false; }; grep -h 'Verdict' run.log
+
+# four-state simulation of a netlist or RTL: $(call simulate,FILE_LIST,TOP,SEED,LOG); exits 1 on $error or a failed assertion
+simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4 > $(4) 2>&1 || { tail -n 30 $(4); false; }
+
+# the kit's cell models, for netlist simulation
+KIT_VERILOG_DIR := $(FLOW_HOME)/platforms/asap7/verilog
