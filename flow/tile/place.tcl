@@ -1,0 +1,85 @@
+source [file join [file dirname [info script]] .. settings.tcl]
+set out $build/tile
+
+read_technology
+read_lef $build/port/llr_port.lef
+read_corner_libraries ss
+read_liberty $build/port/llr_port_ss.lib
+read_db $out/pdn.odb
+read_sdc $::env(TILE_SDC)
+set_dont_use $dont_use
+source $platform/setRC.tcl
+set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
+
+# pins left to the placer
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+
+# placement
+global_placement -timing_driven -density 0.6
+estimate_parasitics -placement
+repair_design
+detailed_placement
+estimate_parasitics -placement
+report_tns
+report_wns
+
+# setup repair against ideal clocks
+repair_timing -setup
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_design_area
+report_tns
+report_wns
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout}
+report_placement
+
+# Activity propagated through the CRC trees reaches several transitions a
+# cycle, far above any workload, so every net is taken at 10% until the
+# workload's activity is read.
+set_power_activity -global -activity 0.1
+
+# The kit gives M8 and M9 no resistance, so the extraction rules' values are set.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+
+# each SRAM at 4 mW, each partition at its own estimate
+set partition_power [string trim [read [open $build/port/llr_port_tt.power]]]
+foreach inst [[ord::get_db_block] getInsts] {
+  switch [[$inst getMaster] getName] {
+    fakeram_256x64 { set_pdnsim_inst_power -inst [$inst getName] -power 0.004 }
+    llr_port { set_pdnsim_inst_power -inst [$inst getName] -power $partition_power }
+  }
+}
+
+# Before the trees exist, each clock net is one wire loaded with every
+# clock input it reaches (a partition's view carries all its flops), and its
+# driver would draw milliwatts from a single row. Clock drivers are taken at
+# 20 uW, about what a gate spends on one clock buffer's input at this frequency.
+foreach net [[ord::get_db_block] getNets] {
+  set driver ""
+  set clock 0
+  foreach iterm [$net getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } elseif {[$mterm getSigType] eq "CLOCK" || ([[$mterm getMaster] isBlock] && [lsearch {core_clk pcs_clk clk} [$mterm getName]] >= 0)} {
+      set clock 1
+    }
+  }
+  if {$clock && $driver ne ""} {
+    set_pdnsim_inst_power -inst [$driver getName] -power 2e-5
+  }
+}
+
+# static drop, fed from bumps 50 um apart for each rail
+write_bump_sources VDD M9 50.0 12.5 0.63 $out/vdd.sources
+analyze_power_grid -net VDD -vsrc $out/vdd.sources
+write_bump_sources VSS M9 50.0 37.5 0.0 $out/vss.sources
+analyze_power_grid -net VSS -vsrc $out/vss.sources
+
+write_db $out/place.odb
+write_def $out/place.def
+write_verilog $out/place.v
