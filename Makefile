@@ -1,0 +1,117 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DEFAULT_GOAL := help
+
+BUILD := build
+SYN := $(BUILD)/syn
+EQUIV := $(BUILD)/equiv
+CI_OUT := $(BUILD)/signoff-ci
+
+rtl_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+PORT_FILES := $(call rtl_files,designs/llr_port.json)
+TILE_FILES := $(call rtl_files,design.json)
+
+include tools/tools.mk
+-include tools/layout.mk
+-include model/model.mk
+
+# what the layout include provides
+PORT_PLACE_TARGET ?= port-place
+PORT_PLACED_DEF ?= $(BUILD)/port/place.def
+PORT_PLACED_NETLIST ?= $(BUILD)/port/place.v
+TILE_PLACED_DEF ?= $(BUILD)/tile/place.def
+LAYOUT_FINAL_TARGETS ?= final-port final-tile
+
+# the partition's slow timing view for tile synthesis; empty keeps the partition a black box
+PARTITION_VIEW ?=
+
+.PHONY: help synth-port synth-tile place-partition equiv-port check-floorplan check-floorplan-tile \
+  signoff-bench-port signoff-bench-tile signoff-early-port signoff-early-tile signoff-ci signoff FORCE
+
+help:
+	@echo "synth-port synth-tile       synthesis of each level"
+	@echo "place-partition             partition flow through global placement"
+	@echo "equiv-port                  placed partition netlist against the RTL"
+	@echo "check-floorplan             placed partition against the floorplan targets"
+	@echo "signoff-ci                  sign-off checks that CI runs"
+	@echo "signoff                     every level to GDS, then full sign-off"
+	@echo "model                       protocol models"
+
+# A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
+# reruns when the content of its inputs changes and not when their dates do.
+define stamp
+@mkdir -p $(@D)
+@test -n "$(strip $(1))" && sha256sum $(1) > $@.new
+@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+endef
+
+# synthesis
+synth-port: $(SYN)/llr_port/llr_port.v
+synth-tile: $(SYN)/llr_tile/llr_tile.v
+
+$(SYN)/llr_port/inputs.sha256: FORCE
+	$(call stamp,designs/llr_port.json $(PORT_FILES) constraints/llr_port.func.sdc tools/synth.tcl tools/tools.mk)
+
+$(SYN)/llr_port/llr_port.v: $(SYN)/llr_port/inputs.sha256
+	@test -n "$(PORT_FILES)" || { echo "designs/llr_port.json lists no RTL"; exit 1; }
+	rm -rf $(@D)/stages $@
+	$(call synthesize,llr_port,$(@D),constraints/llr_port.func.sdc,$(PORT_FILES))
+
+$(SYN)/llr_tile/inputs.sha256: FORCE
+	$(call stamp,design.json $(TILE_FILES) $(PARTITION_VIEW) constraints/llr_tile.func.sdc tools/synth.tcl tools/tools.mk)
+
+$(SYN)/llr_tile/llr_tile.v: $(SYN)/llr_tile/inputs.sha256
+	@test -n "$(TILE_FILES)" || { echo "design.json lists no RTL"; exit 1; }
+	rm -rf $(@D)/stages $@
+	$(call synthesize,llr_tile,$(@D),constraints/llr_tile.func.sdc,$(TILE_FILES))
+
+# partition through global placement, by the layout include
+place-partition: $(PORT_PLACE_TARGET)
+
+# equivalence of the last netlist of the CI flow
+equiv-port: $(EQUIV)/llr_port/proved
+
+$(EQUIV)/llr_port/inputs.sha256: FORCE
+	$(call stamp,$(PORT_FILES) $(PORT_PLACED_NETLIST) $(SYN)/llr_port/llr_port.v scripts/tie_scan_ports.py tools/tools.mk)
+
+$(EQUIV)/llr_port/proved: $(EQUIV)/llr_port/inputs.sha256
+	rm -rf $(@D)/in $@
+	mkdir -p $(@D)/in
+	$(call equiv_reference,llr_port,$(@D)/in/ref.v,$(PORT_FILES))
+	python3 scripts/tie_scan_ports.py $(PORT_PLACED_NETLIST) $(@D)/in/net.v
+	cp -r $(SYN)/llr_port/stages $(@D)/in/stages
+	$(call equiv_job,llr_port,core_clk pcs_clk,$(@D)/job.yaml)
+	$(call equiv_run,$(@D))
+	touch $@
+
+# floorplan targets
+check-floorplan:
+	test -f $(PORT_PLACED_DEF)
+	FLOORPLAN_LEVEL=port FLOORPLAN_DEF=$(PORT_PLACED_DEF) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+check-floorplan-tile:
+	test -f $(TILE_PLACED_DEF)
+	FLOORPLAN_LEVEL=tile FLOORPLAN_DEF=$(TILE_PLACED_DEF) \
+	  openroad -no_init -no_splash -exit -threads 4 scripts/check_floorplan.tcl
+
+# sign-off in CI
+signoff-bench-port:
+	signoff run signoff/llr_port.toml -j 4 --only lock,design,bench --out $(CI_OUT)/llr_port-bench
+
+signoff-bench-tile:
+	signoff run signoff/llr_tile.toml -j 4 --only lock,design,bench --out $(CI_OUT)/llr_tile-bench
+
+signoff-early-port: place-partition
+	signoff run signoff/llr_port.toml -j 4 --early $(PORT_PLACED_DEF) --out $(CI_OUT)/llr_port-early
+
+signoff-early-tile: synth-tile
+	signoff run signoff/llr_tile.toml -j 4 --early $(SYN)/llr_tile/llr_tile.v --out $(CI_OUT)/llr_tile-early
+
+signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
+
+# full sign-off, outside CI, one level at a time
+signoff: $(LAYOUT_FINAL_TARGETS)
+	signoff run signoff/llr_port.toml -j 4
+	signoff run signoff/llr_tile.toml -j 4
+	$(MAKE) check-floorplan check-floorplan-tile

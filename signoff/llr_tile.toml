@@ -1,0 +1,60 @@
+include = "signoff/llr_tile.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/syn/llr_tile/llr_tile.v"
+def = "build/tile/final.def"
+gds = "build/tile/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/llr_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/llr_tile.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "llr_port"
+lef = "build/port/llr_port.lef"
+gds = "build/port/final.gds"
+lib = { slow = "build/port/llr_port_ss.lib", typical = "build/port/llr_port_tt.lib", fast = "build/port/llr_port_ff.lib" }
+
+# resets
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "cfg_rst_n", "pcs*_rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer stages are scan cells and the reset pins are held by the test controller"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "cfg_rst_n", "pcs*_rst_n"]
+modes = ["func"]
+reason = "raw reset pins, each synchronized in every domain that it resets"
+
+# link state
+[[crossing]]
+scheme = "synchroniser"
+from = ["pcs*_rx_link_up"]
+to = ["u_clock_control.gen_link_up*"]
+reason = "PCS link level, synchronized on the ungated core branch; the partition takes it in its own pcs_clk"
+
+# register port handshake
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_port.request_level*", "u_register_block.done_level*"]
+reason = "four-phase request and done levels"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_port.held_write*", "u_register_port.held_address*", "u_register_port.held_wdata*"]
+reason = "held from before the request level rises until done returns"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_block.answer_rdata*", "u_register_block.answer_error*"]
+reason = "held from before the done level rises until the request falls"
