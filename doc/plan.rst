@@ -543,10 +543,12 @@ After a core reset the port must stay DOWN until every word that it sent on
 the link before the reset, and any INIT_ACK that answers such a word, has
 arrived. Such an INIT_ACK would otherwise look exactly like the answer to the
 new INIT. The wait is two flight times of the link plus two packets of
-maximum length, well under 1 us for a 300 ns round trip, and 2048 core cycles
-(1.93 us) cover it. The bring-up sequence keeps this rule, because it waits
-longer for the switch core to return all blocks of the port before it sets
-the enable bit.
+maximum length, well under 1 us for a 300 ns round trip. The port enforces
+it: after a core reset its link control counts 2048 cycles of its own clock
+(1.93 us) before the first INIT, and because the gate is off until the enable
+bit is set, the count starts when the port is first enabled. The bring-up
+sequence waits longer anyway, for the switch core to return all blocks of the
+port before it sets the enable bit.
 
 Replay store
 ============
@@ -578,8 +580,9 @@ Write buffer and read priority
 ------------------------------
 
 Stamped words enter a 4-entry write buffer, entry *g* holding one word for bank
-group *g*. A stamped word waits while its entry is full at the start of the
-cycle, and ``xbar_tx`` stalls. In the port's slot for bank group *g* a waiting
+group *g*. An entry that drains in a cycle takes a new stamped word in the
+same cycle. A stamped word waits only while its entry stays full, and
+``xbar_tx`` then stalls. In the port's slot for bank group *g* a waiting
 replay read is issued first, and otherwise a full entry *g* is written to the
 store. The two never share a slot.
 
@@ -633,8 +636,9 @@ is not defined while the FIFO room holds the first read back.
 
 The best case is edge 7. A read served from the write buffer returns at the
 same edge. The two spare cycles are kept for a pipeline stage that timing
-closure may add. The cycle model (section `Protocol models`_) is run with the
-bound at 12, at 10, the planned worst case, and at 9, where it must fail.
+closure may add. The cycle model (section `Protocol models`_) passes with the
+bound at 10 and fails at 9 (runs ``cycle_bound10`` and ``cycle_bound9`` of
+``make model``), so 10 cycles is the exact worst case of these rules.
 
 Credits
 =======
@@ -775,8 +779,10 @@ transmit FIFO, a read that hits the write buffer must be served from it, and a
 NAK that arrives after the first read of its packet restarts the replay.
 
 Both models run outside CI with ``make model``, each configuration within
-five minutes. They are cut down to sizes at which the rules still collide, and
-they leave the following out.
+five minutes. The runs, their sizes and the known weaknesses of the models are
+listed in the model directory's *Protocol models*, sections Results and Known
+weaknesses. The models are cut down to sizes at which the rules still collide,
+and they leave the following out.
 
 .. list-table::
    :header-rows: 1

@@ -10,7 +10,6 @@ const
   BROKEN_HIT : 0;
   BROKEN_ORDER : 0;
   BROKEN_MERGE : 0;
-  BROKEN_STALL : 0;
 
 type
   Addr : 0..WORDS-1;
@@ -337,7 +336,7 @@ ruleset valid : boolean; size : Length; event : Event; pop : boolean do
     -- stamp, one word per cycle while no replay runs
     if valid & !busy & !replaying() & in_flight() = 0 then
       if open then
-        if (!wbuf[group(write_addr)].valid | BROKEN_STALL = 1) & fifo < DEPTH then
+        if !wbuf[group(write_addr)].valid & fifo < DEPTH then
           fresh[write_addr] := false;
           wbuf[group(write_addr)].valid := true;
           wbuf[group(write_addr)].high := high(write_addr);

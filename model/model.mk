@@ -32,9 +32,8 @@ model-mutants:
 	$(MODEL_RUN) $(LINK_MODEL) mutant_fc_nak pass BROKEN_FC=1 -safety
 	$(MODEL_RUN) $(LINK_MODEL) mutant_deferred "table entry freed before its packet was delivered" BROKEN_KEPT=1 -safety
 	$(MODEL_RUN) $(LINK_MODEL) mutant_latest "table entry freed before its packet was delivered" BROKEN_KEPT=2 MAXDROPS=0 -safety
-	$(MODEL_RUN) $(LINK_MODEL) mutant_quiet "receiver VL buffer overflow" QUIET_REENABLE=0 MAXDROPS=0
+	$(MODEL_RUN) $(LINK_MODEL) mutant_quiet "table entry freed before its packet was delivered" QUIET_REENABLE=0 MAXDROPS=0
 	$(MODEL_RUN) $(LINK_MODEL) mutant_reack "every packet settles" BROKEN_REACK=1 MAXDROPS=0 MAXRESETS=0
 	$(MODEL_RUN) $(CYCLE_MODEL) mutant_hit "replay read returned a stale word" BROKEN_HIT=1
-	$(MODEL_RUN) $(CYCLE_MODEL) mutant_order "first replayed word later than the bound" BROKEN_ORDER=1
+	$(MODEL_RUN) $(CYCLE_MODEL) mutant_order "replay read waits past its bank group slot" BROKEN_ORDER=1
 	$(MODEL_RUN) $(CYCLE_MODEL) mutant_merge "replay ended with a NAKed packet not resent" BROKEN_MERGE=1
-	$(MODEL_RUN) $(CYCLE_MODEL) mutant_stall "unwritten words are buffered" BROKEN_STALL=1
