@@ -1,0 +1,323 @@
+module llr_link_partner #(
+  parameter int PORT = 0
+) (
+  input  logic         pcs_clk,
+  input  logic         link_up,
+  input  logic [255:0] tx_data,
+  input  logic         tx_valid,
+  input  logic         tx_sop,
+  input  logic         tx_eop,
+  output logic         tx_ready,
+  output logic [255:0] rx_data,
+  output logic         rx_valid,
+  output logic         rx_sop,
+  output logic         rx_eop
+);
+
+  import llr_ref::*;
+  import llr_bench::*;
+
+  typedef struct {
+    longint due;
+    word_t  data;
+    bit     sop;
+    bit     eop;
+  } line_word_t;
+
+  line_word_t out_line[$];
+  line_word_t in_line[$];
+  longint cycle;
+  int ready_phase;
+  int send_phase;
+  bit link_seen;
+
+  // once a packet is hit, the rest of it follows
+  bit out_dropping;
+  bit in_dropping;
+  bit in_corrupting;
+
+  // tile words seen at the pcs, for the replay latency check
+  real last_tx_word_ns;
+  int tx_word_index;
+  real nak_arrival_ns;
+  logic [11:0] nak_seq;
+  bit nak_pending_check;
+  int nak_word_position;
+  longint nak_core_phase;
+
+  // directed nak placement
+  real sweep_hold_ns;
+  logic [11:0] tx_cur_seq;
+  logic [11:0] tx_highest_seq;
+  bit tx_cur_new;
+  int tx_packets_seen;
+  bit in_open;
+
+  // last words of new packets, for the round trip
+  logic [11:0] eop_seq[$];
+  real eop_ns[$];
+
+  function automatic bit faulted_out(ref word_t data, input bit sop, input bit eop);
+    line_faults f = faults[PORT];
+    if (sop) begin
+      out_dropping = 1'b0;
+      if (word_type(data) == TYPE_DATA) begin
+        if (f.chance(f.out_drop_data)) begin
+          out_dropping = 1'b1;
+        end else if (f.chance(f.out_corrupt_data)) begin
+          data[100] = ~data[100];
+          f.out_corrupted++;
+        end
+      end else if (f.chance(f.out_drop_control)) begin
+        return 1'b1;
+      end
+    end
+    return out_dropping;
+  endfunction
+
+  function automatic bit faulted_in(ref word_t data, input bit sop);
+    line_faults f = faults[PORT];
+    int kind = word_type(data);
+    if (sop) begin
+      in_dropping = 1'b0;
+      in_corrupting = 1'b0;
+      case (kind)
+        TYPE_DATA: begin
+          if (f.chance(f.in_drop_data)) begin
+            in_dropping = 1'b1;
+          end else if (f.chance(f.in_corrupt_header)) begin
+            data[230] = ~data[230];
+            f.in_corrupted++;
+          end else if (f.chance(f.in_corrupt_data)) begin
+            in_corrupting = 1'b1;
+            f.in_corrupted++;
+          end
+        end
+        TYPE_ACK: in_dropping = f.chance(f.in_drop_ack);
+        TYPE_NAK: in_dropping = f.chance(f.in_drop_nak);
+        TYPE_FC:  in_dropping = f.chance(f.in_drop_fc);
+        default:  in_dropping = 1'b0;
+      endcase
+    end
+    if (in_corrupting) begin
+      data[64] = ~data[64];
+    end
+    return in_dropping;
+  endfunction
+
+  // tile transmit as seen at the pcs
+  int tx_kind;
+
+  task automatic observe_tx(word_t data, bit sop, bit eop);
+    real now = $realtime;
+    if (sop) begin
+      tx_word_index = 0;
+      tx_kind = word_type(data);
+      if (watch_first[PORT]) begin
+        watch_first[PORT] = 1'b0;
+        tx_first_kind[PORT] = tx_kind;
+      end
+      if (tx_kind == TYPE_ACK) begin
+        tx_ack_words[PORT]++;
+      end
+      if (tx_kind == TYPE_FC) begin
+        tx_fc_words[PORT]++;
+      end
+      if (tx_kind == TYPE_DATA) begin
+        tx_cur_seq = word_seq(data);
+        tx_cur_new = tx_packets_seen == 0 || seq_before(tx_highest_seq, tx_cur_seq);
+        if (tx_cur_new) begin
+          tx_highest_seq = tx_cur_seq;
+        end
+        tx_packets_seen++;
+      end
+      if (tx_kind == TYPE_DATA && nak_pending_check && word_seq(data) == nak_seq) begin
+        nak_pending_check = 1'b0;
+        if (sweep_enable[PORT]) begin
+          sweep_target[PORT]++;
+          sweep_hold_ns = now + 150.0;
+        end
+        replay_after_nak_ns[PORT].push_back(now - nak_arrival_ns);
+        replay_after_eop_ns[PORT].push_back(now - last_tx_word_ns);
+        replay_position[PORT].push_back(nak_word_position);
+        replay_phase[PORT].push_back(int'(nak_core_phase));
+      end
+    end else begin
+      tx_word_index++;
+    end
+    if (tx_kind == TYPE_DATA) begin
+      tx_data_words[PORT]++;
+      if (eop && tx_cur_new) begin
+        eop_seq.push_back(tx_cur_seq);
+        eop_ns.push_back(now);
+      end
+    end
+    last_tx_word_ns = now;
+  endtask
+
+  // Packets accepted by the far end must be the ones the tile took from
+  // its switch core, in order, each once. Only packets taken before a core
+  // reset may be missing.
+  function automatic void check_accepted(llr_packet packet);
+    llr_packet sent;
+    int id = packet.id;
+    word_t mask;
+    if (packet.words[0][199:196] != 4'd1 || packet.words[0][195:192] != 4'(PORT)) begin
+      fail($sformatf("port %0d tx delivered a packet that its switch core never sent", PORT));
+      return;
+    end
+    while (core_sent[PORT].size() > 0 && core_sent[PORT][0].id < id) begin
+      if (core_sent[PORT][0].id >= core_loss_below[PORT]) begin
+        fail($sformatf("port %0d tx lost packet %0d (next received %0d)", PORT, core_sent[PORT][0].id, id));
+      end
+      void'(core_sent[PORT].pop_front());
+    end
+    if (core_sent[PORT].size() == 0 || core_sent[PORT][0].id != id) begin
+      fail($sformatf("port %0d tx packet %0d repeated or out of order", PORT, id));
+      return;
+    end
+    sent = core_sent[PORT].pop_front();
+    if (sent.words.size() != packet.words.size()) begin
+      fail($sformatf("port %0d tx packet %0d has %0d words, sent %0d", PORT, id, packet.words.size(),
+                     sent.words.size()));
+      return;
+    end
+    foreach (sent.words[i]) begin
+      mask = link_mask(i, sent.words.size());
+      if ((sent.words[i] & mask) !== (packet.words[i] & mask)) begin
+        fail($sformatf("port %0d tx packet %0d word %0d differs", PORT, id, i));
+        return;
+      end
+    end
+    if (packet.vl != sent.vl || !word_flag(packet.words[0]) || packet.bytes != sent.bytes % 32
+        || packet.words[packet.words.size() - 1][31:21] != 0) begin
+      fail($sformatf("port %0d tx packet %0d header or trailer fields wrong", PORT, id));
+    end
+    tx_checked[PORT]++;
+    tx_checked_words[PORT] += packet.words.size();
+    if (packet.vl != 15) begin
+      tx_blocks[PORT][packet.vl & 7] += packet.blocks();
+    end
+  endfunction
+
+  function automatic void measure_round_trip(logic [11:0] ack);
+    real took;
+    while (eop_seq.size() > 0 && !seq_before(ack, eop_seq[0])) begin
+      took = $realtime + PCS_PERIOD_NS - eop_ns[0];
+      if (round_trip_max_ns[PORT] == 0.0 || took > round_trip_max_ns[PORT]) round_trip_max_ns[PORT] = took;
+      if (round_trip_min_ns[PORT] == 0.0 || took < round_trip_min_ns[PORT]) round_trip_min_ns[PORT] = took;
+      void'(eop_seq.pop_front());
+      void'(eop_ns.pop_front());
+    end
+  endfunction
+
+  initial begin
+    tx_ready = 1'b0;
+    rx_valid = 1'b0;
+    rx_sop = 1'b0;
+    rx_eop = 1'b0;
+    rx_data = '0;
+  end
+
+  always @(posedge pcs_clk) begin
+    llr_endpoint ep;
+    word_t data;
+    bit sop;
+    bit eop;
+    line_word_t entry;
+
+    ep = partner[PORT];
+    cycle++;
+
+    // link loss empties both directions of the line
+    if (!link_up) begin
+      if (link_seen) begin
+        ep.link_down();
+        out_line.delete();
+        in_line.delete();
+        eop_seq.delete();
+        eop_ns.delete();
+        in_open = 1'b0;
+        nak_pending_check = 1'b0;
+      end
+      link_seen = 1'b0;
+    end else begin
+      link_seen = 1'b1;
+    end
+
+    // words leaving the tile
+    if (tx_valid && tx_ready && link_up) begin
+      observe_tx(tx_data, tx_sop, tx_eop);
+      data = tx_data;
+      if (!faulted_out(data, tx_sop, tx_eop)) begin
+        entry.due = cycle + line_delay_cycles;
+        entry.data = data;
+        entry.sop = tx_sop;
+        entry.eop = tx_eop;
+        out_line.push_back(entry);
+      end
+    end
+    while (out_line.size() > 0 && out_line[0].due <= cycle) begin
+      entry = out_line.pop_front();
+      ep.receive(entry.data, entry.sop, entry.eop);
+      while (ep.accepted.size() > 0) begin
+        check_accepted(ep.accepted.pop_front());
+      end
+    end
+    ep.tick();
+
+    // far-end transmitter at the 200 Gb/s average
+    send_phase = (send_phase + 1) % 17;
+    if (link_up && send_phase != 16 && ep.next_word(data, sop, eop)) begin
+      if (!faulted_in(data, sop)) begin
+        entry.due = cycle + line_delay_cycles;
+        entry.data = data;
+        entry.sop = sop;
+        entry.eop = eop;
+        in_line.push_back(entry);
+      end
+    end
+
+    // words arriving at the tile
+    if (sweep_enable[PORT] && sweep_target[PORT] < 32 && !nak_pending_check && $realtime >= sweep_hold_ns
+        && tx_packets_seen > 4 && tx_kind == TYPE_DATA && tx_cur_new
+        && tx_word_index == sweep_target[PORT] / 4 && int'((core_cycles + PORT) % 4) == sweep_target[PORT] % 4
+        && !in_open && !(in_line.size() > 0 && in_line[0].due <= cycle)) begin
+      data = seal_control(control_word(TYPE_NAK, 12'd0, tx_cur_seq - 12'd1, 1'b0));
+      rx_valid <= 1'b1;
+      rx_data <= data;
+      rx_sop <= 1'b1;
+      rx_eop <= 1'b1;
+      nak_arrival_ns = $realtime;
+      nak_seq = tx_cur_seq - 12'd1;
+      nak_pending_check = 1'b1;
+      nak_word_position = tx_word_index;
+      nak_core_phase = (core_cycles + PORT) % 4;
+    end else if (in_line.size() > 0 && in_line[0].due <= cycle) begin
+      entry = in_line.pop_front();
+      in_open = !entry.eop;
+      if (entry.sop && word_flag(entry.data) && word_type(entry.data) inside {TYPE_DATA, TYPE_ACK}) begin
+        measure_round_trip(word_ack(entry.data));
+      end
+      rx_valid <= 1'b1;
+      rx_data <= entry.data;
+      rx_sop <= entry.sop;
+      rx_eop <= entry.eop;
+      if (entry.sop && word_type(entry.data) == TYPE_NAK) begin
+        nak_arrival_ns = $realtime;
+        nak_seq = word_ack(entry.data);
+        nak_pending_check = 1'b1;
+        nak_word_position = tx_word_index;
+        nak_core_phase = (core_cycles + PORT) % 4;
+      end
+    end else begin
+      rx_valid <= 1'b0;
+      rx_sop <= 1'b0;
+      rx_eop <= 1'b0;
+    end
+
+    ready_phase = (ready_phase + 1) % 17;
+    tx_ready <= ready_phase != 16;
+  end
+
+endmodule

@@ -1,0 +1,1412 @@
+module llr_tile_tb;
+
+  import llr_ref::*;
+  import llr_bench::*;
+
+  // clocks and resets
+  logic       core_clk = 1'b0;
+  logic       cfg_clk = 1'b0;
+  logic [3:0] pcs_clk = 4'b0;
+  logic       core_rst_n = 1'b0;
+  logic       cfg_rst_n = 1'b0;
+  logic [3:0] pcs_rst_n = 4'b0;
+  logic       scan_en = 1'b0;
+  logic [3:0] link_up = 4'b0;
+  real        core_period_ns = 0.941;
+
+  // switch-core side
+  logic [255:0] xbar_tx_data [4];
+  logic         xbar_tx_valid [4];
+  logic         xbar_tx_ready [4];
+  logic         xbar_tx_sop [4];
+  logic         xbar_tx_eop [4];
+  logic [4:0]   xbar_tx_bytes [4];
+  logic [3:0]   xbar_tx_vl [4];
+  logic [7:0]   xbar_tx_credit [4];
+  logic [255:0] xbar_rx_data [4];
+  logic         xbar_rx_valid [4];
+  logic         xbar_rx_ready [4];
+  logic         xbar_rx_sop [4];
+  logic         xbar_rx_eop [4];
+  logic [4:0]   xbar_rx_bytes [4];
+  logic [3:0]   xbar_rx_vl [4];
+  logic         xbar_rx_error [4];
+  logic         xbar_rx_free_valid [4];
+  logic [2:0]   xbar_rx_free_vl [4];
+  logic [6:0]   xbar_rx_free_count [4];
+
+  // pcs side
+  logic [255:0] pcs_rx_data [4];
+  logic         pcs_rx_valid [4];
+  logic         pcs_rx_sop [4];
+  logic         pcs_rx_eop [4];
+  logic [255:0] pcs_tx_data [4];
+  logic         pcs_tx_valid [4];
+  logic         pcs_tx_sop [4];
+  logic         pcs_tx_eop [4];
+  logic         pcs_tx_ready [4];
+
+  // register port
+  logic        reg_req = 1'b0;
+  logic        reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  logic        reg_ack;
+  logic [31:0] reg_rdata;
+  logic        reg_error;
+
+  llr_tile dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .cfg_clk(cfg_clk),
+    .cfg_rst_n(cfg_rst_n),
+    .pcs_clk0(pcs_clk[0]),
+    .pcs0_rst_n(pcs_rst_n[0]),
+    .pcs_clk1(pcs_clk[1]),
+    .pcs1_rst_n(pcs_rst_n[1]),
+    .pcs_clk2(pcs_clk[2]),
+    .pcs2_rst_n(pcs_rst_n[2]),
+    .pcs_clk3(pcs_clk[3]),
+    .pcs3_rst_n(pcs_rst_n[3]),
+    .scan_en(scan_en),
+    .xbar0_tx_data(xbar_tx_data[0]),
+    .xbar0_tx_valid(xbar_tx_valid[0]),
+    .xbar0_tx_ready(xbar_tx_ready[0]),
+    .xbar0_tx_sop(xbar_tx_sop[0]),
+    .xbar0_tx_eop(xbar_tx_eop[0]),
+    .xbar0_tx_bytes(xbar_tx_bytes[0]),
+    .xbar0_tx_vl(xbar_tx_vl[0]),
+    .xbar0_tx_credit(xbar_tx_credit[0]),
+    .xbar0_rx_data(xbar_rx_data[0]),
+    .xbar0_rx_valid(xbar_rx_valid[0]),
+    .xbar0_rx_ready(xbar_rx_ready[0]),
+    .xbar0_rx_sop(xbar_rx_sop[0]),
+    .xbar0_rx_eop(xbar_rx_eop[0]),
+    .xbar0_rx_bytes(xbar_rx_bytes[0]),
+    .xbar0_rx_vl(xbar_rx_vl[0]),
+    .xbar0_rx_error(xbar_rx_error[0]),
+    .xbar0_rx_free_valid(xbar_rx_free_valid[0]),
+    .xbar0_rx_free_vl(xbar_rx_free_vl[0]),
+    .xbar0_rx_free_count(xbar_rx_free_count[0]),
+    .xbar1_tx_data(xbar_tx_data[1]),
+    .xbar1_tx_valid(xbar_tx_valid[1]),
+    .xbar1_tx_ready(xbar_tx_ready[1]),
+    .xbar1_tx_sop(xbar_tx_sop[1]),
+    .xbar1_tx_eop(xbar_tx_eop[1]),
+    .xbar1_tx_bytes(xbar_tx_bytes[1]),
+    .xbar1_tx_vl(xbar_tx_vl[1]),
+    .xbar1_tx_credit(xbar_tx_credit[1]),
+    .xbar1_rx_data(xbar_rx_data[1]),
+    .xbar1_rx_valid(xbar_rx_valid[1]),
+    .xbar1_rx_ready(xbar_rx_ready[1]),
+    .xbar1_rx_sop(xbar_rx_sop[1]),
+    .xbar1_rx_eop(xbar_rx_eop[1]),
+    .xbar1_rx_bytes(xbar_rx_bytes[1]),
+    .xbar1_rx_vl(xbar_rx_vl[1]),
+    .xbar1_rx_error(xbar_rx_error[1]),
+    .xbar1_rx_free_valid(xbar_rx_free_valid[1]),
+    .xbar1_rx_free_vl(xbar_rx_free_vl[1]),
+    .xbar1_rx_free_count(xbar_rx_free_count[1]),
+    .xbar2_tx_data(xbar_tx_data[2]),
+    .xbar2_tx_valid(xbar_tx_valid[2]),
+    .xbar2_tx_ready(xbar_tx_ready[2]),
+    .xbar2_tx_sop(xbar_tx_sop[2]),
+    .xbar2_tx_eop(xbar_tx_eop[2]),
+    .xbar2_tx_bytes(xbar_tx_bytes[2]),
+    .xbar2_tx_vl(xbar_tx_vl[2]),
+    .xbar2_tx_credit(xbar_tx_credit[2]),
+    .xbar2_rx_data(xbar_rx_data[2]),
+    .xbar2_rx_valid(xbar_rx_valid[2]),
+    .xbar2_rx_ready(xbar_rx_ready[2]),
+    .xbar2_rx_sop(xbar_rx_sop[2]),
+    .xbar2_rx_eop(xbar_rx_eop[2]),
+    .xbar2_rx_bytes(xbar_rx_bytes[2]),
+    .xbar2_rx_vl(xbar_rx_vl[2]),
+    .xbar2_rx_error(xbar_rx_error[2]),
+    .xbar2_rx_free_valid(xbar_rx_free_valid[2]),
+    .xbar2_rx_free_vl(xbar_rx_free_vl[2]),
+    .xbar2_rx_free_count(xbar_rx_free_count[2]),
+    .xbar3_tx_data(xbar_tx_data[3]),
+    .xbar3_tx_valid(xbar_tx_valid[3]),
+    .xbar3_tx_ready(xbar_tx_ready[3]),
+    .xbar3_tx_sop(xbar_tx_sop[3]),
+    .xbar3_tx_eop(xbar_tx_eop[3]),
+    .xbar3_tx_bytes(xbar_tx_bytes[3]),
+    .xbar3_tx_vl(xbar_tx_vl[3]),
+    .xbar3_tx_credit(xbar_tx_credit[3]),
+    .xbar3_rx_data(xbar_rx_data[3]),
+    .xbar3_rx_valid(xbar_rx_valid[3]),
+    .xbar3_rx_ready(xbar_rx_ready[3]),
+    .xbar3_rx_sop(xbar_rx_sop[3]),
+    .xbar3_rx_eop(xbar_rx_eop[3]),
+    .xbar3_rx_bytes(xbar_rx_bytes[3]),
+    .xbar3_rx_vl(xbar_rx_vl[3]),
+    .xbar3_rx_error(xbar_rx_error[3]),
+    .xbar3_rx_free_valid(xbar_rx_free_valid[3]),
+    .xbar3_rx_free_vl(xbar_rx_free_vl[3]),
+    .xbar3_rx_free_count(xbar_rx_free_count[3]),
+    .pcs0_rx_data(pcs_rx_data[0]),
+    .pcs0_rx_valid(pcs_rx_valid[0]),
+    .pcs0_rx_sop(pcs_rx_sop[0]),
+    .pcs0_rx_eop(pcs_rx_eop[0]),
+    .pcs0_rx_link_up(link_up[0]),
+    .pcs0_tx_data(pcs_tx_data[0]),
+    .pcs0_tx_valid(pcs_tx_valid[0]),
+    .pcs0_tx_sop(pcs_tx_sop[0]),
+    .pcs0_tx_eop(pcs_tx_eop[0]),
+    .pcs0_tx_ready(pcs_tx_ready[0]),
+    .pcs1_rx_data(pcs_rx_data[1]),
+    .pcs1_rx_valid(pcs_rx_valid[1]),
+    .pcs1_rx_sop(pcs_rx_sop[1]),
+    .pcs1_rx_eop(pcs_rx_eop[1]),
+    .pcs1_rx_link_up(link_up[1]),
+    .pcs1_tx_data(pcs_tx_data[1]),
+    .pcs1_tx_valid(pcs_tx_valid[1]),
+    .pcs1_tx_sop(pcs_tx_sop[1]),
+    .pcs1_tx_eop(pcs_tx_eop[1]),
+    .pcs1_tx_ready(pcs_tx_ready[1]),
+    .pcs2_rx_data(pcs_rx_data[2]),
+    .pcs2_rx_valid(pcs_rx_valid[2]),
+    .pcs2_rx_sop(pcs_rx_sop[2]),
+    .pcs2_rx_eop(pcs_rx_eop[2]),
+    .pcs2_rx_link_up(link_up[2]),
+    .pcs2_tx_data(pcs_tx_data[2]),
+    .pcs2_tx_valid(pcs_tx_valid[2]),
+    .pcs2_tx_sop(pcs_tx_sop[2]),
+    .pcs2_tx_eop(pcs_tx_eop[2]),
+    .pcs2_tx_ready(pcs_tx_ready[2]),
+    .pcs3_rx_data(pcs_rx_data[3]),
+    .pcs3_rx_valid(pcs_rx_valid[3]),
+    .pcs3_rx_sop(pcs_rx_sop[3]),
+    .pcs3_rx_eop(pcs_rx_eop[3]),
+    .pcs3_rx_link_up(link_up[3]),
+    .pcs3_tx_data(pcs_tx_data[3]),
+    .pcs3_tx_valid(pcs_tx_valid[3]),
+    .pcs3_tx_sop(pcs_tx_sop[3]),
+    .pcs3_tx_eop(pcs_tx_eop[3]),
+    .pcs3_tx_ready(pcs_tx_ready[3]),
+    .reg_req(reg_req),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_ack(reg_ack),
+    .reg_rdata(reg_rdata),
+    .reg_error(reg_error)
+  );
+
+  // switch core and far end of each port
+  for (genvar p = 0; p < 4; p++) begin : port
+    llr_xbar_source #(.PORT(p)) u_source (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .tx_data    (xbar_tx_data[p]),
+      .tx_valid   (xbar_tx_valid[p]),
+      .tx_ready   (xbar_tx_ready[p]),
+      .tx_sop     (xbar_tx_sop[p]),
+      .tx_eop     (xbar_tx_eop[p]),
+      .tx_bytes   (xbar_tx_bytes[p]),
+      .tx_vl      (xbar_tx_vl[p]),
+      .tx_credit  (xbar_tx_credit[p])
+    );
+
+    llr_xbar_sink #(.PORT(p)) u_sink (
+      .core_clk   (core_clk),
+      .core_rst_n (core_rst_n),
+      .rx_data    (xbar_rx_data[p]),
+      .rx_valid   (xbar_rx_valid[p]),
+      .rx_ready   (xbar_rx_ready[p]),
+      .rx_sop     (xbar_rx_sop[p]),
+      .rx_eop     (xbar_rx_eop[p]),
+      .rx_bytes   (xbar_rx_bytes[p]),
+      .rx_vl      (xbar_rx_vl[p]),
+      .rx_error   (xbar_rx_error[p]),
+      .free_valid (xbar_rx_free_valid[p]),
+      .free_vl    (xbar_rx_free_vl[p]),
+      .free_count (xbar_rx_free_count[p])
+    );
+
+    llr_link_partner #(.PORT(p)) u_partner (
+      .pcs_clk  (pcs_clk[p]),
+      .link_up  (link_up[p]),
+      .tx_data  (pcs_tx_data[p]),
+      .tx_valid (pcs_tx_valid[p]),
+      .tx_sop   (pcs_tx_sop[p]),
+      .tx_eop   (pcs_tx_eop[p]),
+      .tx_ready (pcs_tx_ready[p]),
+      .rx_data  (pcs_rx_data[p]),
+      .rx_valid (pcs_rx_valid[p]),
+      .rx_sop   (pcs_rx_sop[p]),
+      .rx_eop   (pcs_rx_eop[p])
+    );
+
+    // no pcs transmit while the pcs side is in reset
+    int pcs_reset_cycles;
+    always @(posedge pcs_clk[p]) begin
+      if (!pcs_rst_n[p]) begin
+        pcs_reset_cycles++;
+        if (pcs_reset_cycles > RESET_SETTLE_CYCLES && pcs_tx_valid[p]) begin
+          fail($sformatf("port %0d pcs_tx_valid high %0d cycles into a pcs reset", p, pcs_reset_cycles));
+        end
+      end else begin
+        pcs_reset_cycles = 0;
+      end
+    end
+  end
+
+  // clocks
+  initial begin
+    real high_ns;
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+    high_ns = core_period_ns / 2.0;
+    forever begin
+      #(high_ns) core_clk = 1'b1;
+      #(core_period_ns - high_ns) core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    forever begin
+      #5.0 cfg_clk = ~cfg_clk;
+    end
+  end
+
+  // 830.08 MHz, a different phase on each port
+  for (genvar p = 0; p < 4; p++) begin : pcs_clock
+    initial begin
+      #(0.13 + 0.29 * p);
+      forever begin
+        #0.602 pcs_clk[p] = 1'b1;
+        #(PCS_PERIOD_NS - 0.602) pcs_clk[p] = 1'b0;
+      end
+    end
+  end
+
+  // core cycles since the core reset ended, the slot phase reference
+  always @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      core_cycles <= 0;
+    end else begin
+      core_cycles <= core_cycles + 1;
+    end
+  end
+
+  // register port must stay quiet while either side is in reset
+  int cfg_reset_cycles;
+  int core_reset_cfg_cycles;
+  always @(posedge cfg_clk) begin
+    cfg_reset_cycles = cfg_rst_n ? 0 : cfg_reset_cycles + 1;
+    core_reset_cfg_cycles = core_rst_n ? 0 : core_reset_cfg_cycles + 1;
+    if ((cfg_reset_cycles > RESET_SETTLE_CYCLES || core_reset_cfg_cycles > RESET_SETTLE_CYCLES) && reg_ack) begin
+      fail($sformatf("reg_ack high %0d cfg_clk cycles into a register port reset, %0d into a core reset", cfg_reset_cycles, core_reset_cfg_cycles));
+    end
+  end
+
+  // watchdog
+  real watchdog_ns = 60000.0;
+  initial begin
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog expired at %0.0f ns", $realtime));
+        finish_run();
+      end
+    end
+  end
+
+  // register port driver
+
+  localparam logic [15:0] ID          = 16'h0000;
+  localparam logic [15:0] STORE_CTRL  = 16'h0004;
+  localparam logic [15:0] GATE_STATUS = 16'h0008;
+
+  localparam logic [9:0] LINK         = 10'h000;
+  localparam logic [9:0] SEQ          = 10'h004;
+  localparam logic [9:0] TABLE        = 10'h008;
+  localparam logic [9:0] TX_PACKETS   = 10'h010;
+  localparam logic [9:0] RX_PACKETS   = 10'h014;
+  localparam logic [9:0] REPLAYS      = 10'h018;
+  localparam logic [9:0] NAK_SENT     = 10'h01C;
+  localparam logic [9:0] NAK_RECEIVED = 10'h020;
+  localparam logic [9:0] CRC_ERRORS   = 10'h024;
+  localparam logic [9:0] DUPLICATES   = 10'h028;
+  localparam logic [9:0] RX_DROPS     = 10'h02C;
+  localparam logic [9:0] TABLE_FULL   = 10'h030;
+  localparam logic [9:0] DISCARDED    = 10'h034;
+  localparam logic [9:0] ACK_SENT     = 10'h038;
+  localparam logic [9:0] FC_SENT      = 10'h03C;
+  localparam logic [9:0] TIMEOUTS     = 10'h040;
+  localparam logic [9:0] TX_CREDIT    = 10'h080;
+  localparam logic [9:0] RX_CREDIT    = 10'h0A0;
+
+  function automatic logic [15:0] port_ctrl(int p);
+    return 16'h0100 + 16'(p) * 16'h0040;
+  endfunction
+
+  function automatic logic [15:0] port_status(int p, logic [9:0] offset);
+    return 16'h1000 + 16'(p) * 16'h1000 + 16'(offset);
+  endfunction
+
+  int reg_accesses;
+
+  // Starts at a falling cfg_clk edge, unless the caller is already on one.
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit error, input bit aligned = 1'b0);
+    int waited;
+    if (!aligned) begin
+      @(negedge cfg_clk);
+    end
+    reg_req = 1'b1;
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = data;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (!reg_ack && waited < 1000);
+    if (!reg_ack) begin
+      fail($sformatf("register access to 0x%04h never acknowledged", address));
+      reg_req = 1'b0;
+      rdata = '0;
+      error = 1'b1;
+      return;
+    end
+    rdata = reg_rdata;
+    error = reg_error;
+    reg_req = 1'b0;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack && waited < 1000);
+    if (reg_ack) begin
+      fail($sformatf("reg_ack for 0x%04h never fell", address));
+    end
+    reg_accesses++;
+  endtask
+
+  task automatic register_read(input logic [15:0] address, output logic [31:0] rdata);
+    bit error;
+    reg_access(1'b0, address, '0, rdata, error);
+    if (error) begin
+      fail($sformatf("read of 0x%04h returned reg_error", address));
+    end
+  endtask
+
+  task automatic register_write(input logic [15:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit error;
+    reg_access(1'b1, address, data, rdata, error);
+    if (error) begin
+      fail($sformatf("write of 0x%04h returned reg_error", address));
+    end
+  endtask
+
+  task automatic expect_read(input logic [15:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] rdata;
+    register_read(address, rdata);
+    if ((rdata & mask) !== (value & mask)) begin
+      fail($sformatf("0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", address, rdata, value, mask));
+    end
+  endtask
+
+  // Any access must complete, either with data or with reg_error and zero data.
+  task automatic probe_read(input logic [15:0] address, output bit error, input bit aligned = 1'b0);
+    logic [31:0] rdata;
+    reg_access(1'b0, address, '0, rdata, error, aligned);
+    if (error && rdata !== 32'h0) begin
+      fail($sformatf("0x%04h completed with reg_error and data 0x%08h", address, rdata));
+    end
+  endtask
+
+  // bring-up helpers
+
+  task automatic set_timers(int p, int replay_timeout, int nak_timeout);
+    register_write(port_ctrl(p) + 16'h0008, {4'h0, 12'(nak_timeout), 4'h0, 12'(replay_timeout)});
+  endtask
+
+  task automatic set_periods(int p, int fc_period, int ack_interval);
+    register_write(port_ctrl(p) + 16'h000C, {8'h00, 8'(ack_interval), 4'h0, 12'(fc_period)});
+  endtask
+
+  task automatic set_vl_sizes(int p, int size);
+    for (int k = 0; k < 4; k++) begin
+      register_write(port_ctrl(p) + 16'h0010 + 16'(4 * k), {4'h0, 12'(size), 4'h0, 12'(size)});
+      vl_size[p][2 * k] = size;
+      vl_size[p][2 * k + 1] = size;
+    end
+  endtask
+
+  task automatic enable_port(int p, bit enable);
+    register_write(port_ctrl(p), {31'h0, enable});
+  endtask
+
+  task automatic wait_active(int p, real timeout_ns, output real took_ns);
+    logic [31:0] rdata;
+    bit error;
+    real start = $realtime;
+    took_ns = -1.0;
+    while ($realtime - start < timeout_ns) begin
+      reg_access(1'b0, port_status(p, LINK), '0, rdata, error);
+      if (!error && rdata[1:0] == 2'd2) begin
+        took_ns = $realtime - start;
+        return;
+      end
+      #100.0;
+    end
+    fail($sformatf("port %0d not ACTIVE within %0.0f ns", p, timeout_ns));
+  endtask
+
+  task automatic wait_all_active(real timeout_ns);
+    real took;
+    for (int p = 0; p < 4; p++) begin
+      wait_active(p, timeout_ns, took);
+    end
+  endtask
+
+  task automatic wait_gate(int p, bit open, real timeout_ns);
+    logic [31:0] rdata;
+    real start = $realtime;
+    while ($realtime - start < timeout_ns) begin
+      register_read(GATE_STATUS, rdata);
+      if (rdata[p] == open && (open || rdata[16 + p])) begin
+        return;
+      end
+    end
+    fail($sformatf("port %0d gate did not %s within %0.0f ns (GATE_STATUS 0x%05h)", p, open ? "open" : "close",
+                   timeout_ns, rdata));
+  endtask
+
+  task automatic start_traffic(int p, int length);
+    source_length[p] = length;
+    source_enable[p] = 1'b1;
+    partner[p].packet_length = length;
+    partner[p].send_data = 1'b1;
+  endtask
+
+  task automatic stop_traffic(int p);
+    source_enable[p] = 1'b0;
+    partner[p].send_data = 1'b0;
+  endtask
+
+  task automatic release_resets();
+    #40.0;
+    pcs_rst_n = 4'hF;
+    #30.0;
+    core_rst_n = 1'b1;
+    @(negedge cfg_clk);
+    cfg_rst_n = 1'b1;
+  endtask
+
+  // All traffic taken in must come out at the far side. Waits for both
+  // directions to empty, then checks that nothing is left behind.
+  function automatic bit port_quiet(int p);
+    foreach (core_sent[p][i]) begin
+      if (core_sent[p][i].id >= core_loss_below[p]) begin
+        return 1'b0;
+      end
+    end
+    foreach (partner[p].sent_new[i]) begin
+      if (!is_discarded(p, partner[p].sent_new[i].id)) begin
+        return 1'b0;
+      end
+    end
+    return partner[p].unacked.size() == 0;
+  endfunction
+
+  function automatic bit is_discarded(int p, int id);
+    foreach (partner[p].discarded_ids[i]) begin
+      if (partner[p].discarded_ids[i] == id) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic drain_and_check(int mask, real timeout_ns);
+    real start = $realtime;
+    bit quiet;
+    logic [31:0] rdata;
+    for (int p = 0; p < 4; p++) begin
+      stop_traffic(p);
+    end
+    do begin
+      #200.0;
+      quiet = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (mask[p] && !port_quiet(p)) begin
+          quiet = 1'b0;
+        end
+      end
+    end while (!quiet && $realtime - start < timeout_ns);
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p] && !port_quiet(p)) begin
+        fail($sformatf("port %0d still holds traffic after %0.0f ns: %0d tx packets undelivered, %0d rx packets undelivered, %0d unacked at the far end",
+                       p, timeout_ns, core_sent[p].size(), partner[p].sent_new.size(), partner[p].unacked.size()));
+      end
+    end
+    #400.0;
+    for (int p = 0; p < 4; p++) begin
+      if (mask[p]) begin
+        expect_read(port_status(p, TABLE), 32'h0000_003F, 32'h0);
+      end
+    end
+  endtask
+
+  task automatic report_ports();
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: tx %0d packets checked at the far end, rx %0d good and %0d error-marked at the switch core, far end: %0d crc errors, %0d duplicates, %0d naks sent, %0d replays, %0d timeouts",
+               p, tx_checked[p], sink_good[p], sink_error_packets[p], partner[p].crc_errors,
+               partner[p].duplicates, partner[p].naks_sent, partner[p].replays, partner[p].timeouts);
+    end
+  endtask
+
+  // status of every port, printed when a run fails
+  task automatic report_status();
+    logic [9:0] offsets[10] = '{LINK, SEQ, TABLE, CRC_ERRORS, DUPLICATES, RX_DROPS, NAK_RECEIVED, NAK_SENT,
+                                REPLAYS, TIMEOUTS};
+    string names[10] = '{"LINK", "SEQ", "TABLE", "CRC_ERRORS", "DUPLICATES", "RX_DROPS", "NAK_RECEIVED",
+                         "NAK_SENT", "REPLAYS", "TIMEOUTS"};
+    logic [31:0] rdata;
+    bit error;
+    string line;
+    for (int p = 0; p < 4; p++) begin
+      line = $sformatf("port %0d status:", p);
+      for (int k = 0; k < 10; k++) begin
+        reg_access(1'b0, port_status(p, offsets[k]), '0, rdata, error);
+        line = {line, $sformatf(" %s=%0s", names[k], error ? "error" : $sformatf("0x%0h", rdata))};
+      end
+      $display("%s", line);
+    end
+  endtask
+
+  task automatic finish_run();
+    for (int p = 0; p < 4; p++) begin
+      if (partner[p].failure != "") begin
+        fail($sformatf("port %0d far end: %s", p, partner[p].failure));
+      end
+    end
+    report_ports();
+    if (failures != 0 && core_rst_n && cfg_rst_n && $realtime < watchdog_ns) begin
+      report_status();
+    end
+    $display("register accesses: %0d, core cycles: %0d", reg_accesses, core_cycles);
+    if (failures == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d failed checks, first: %s", failures, first_failure);
+    end
+    $finish;
+  endtask
+
+  // common start: every port enabled with its link up
+  task automatic start_all(int length);
+    link_up = 4'hF;
+    release_resets();
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, length);
+      enable_port(p, 1'b1);
+    end
+  endtask
+
+  // sustained workload
+
+  task automatic test_workload();
+    real t0;
+    real t1;
+    int words_tx0[4];
+    int words_rx0[4];
+    int data0[4];
+    int ack0[4];
+    int fc0[4];
+    real gbps;
+    real lowest = 1.0e9;
+    logic [31:0] rdata;
+
+    for (int p = 0; p < 4; p++) begin
+      source_vl15[p] = 1'b1;
+      partner[p].use_vl15 = 1'b1;
+    end
+    start_all(8);
+    wait_all_active(3000.0);
+    #2000.0;
+
+    // stalls are counted in the steady state only
+    for (int p = 0; p < 4; p++) begin
+      register_read(port_status(p, TABLE_FULL), rdata);
+      $display("port %0d TABLE_FULL %0d during bring-up and warm-up", p, rdata);
+      register_write(port_status(p, TABLE_FULL), 32'h0);
+    end
+    t0 = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      words_tx0[p] = tx_checked_words[p];
+      words_rx0[p] = sink_good_words[p];
+      data0[p] = tx_data_words[p];
+      ack0[p] = tx_ack_words[p];
+      fc0[p] = tx_fc_words[p];
+      round_trip_min_ns[p] = 0.0;
+      round_trip_max_ns[p] = 0.0;
+    end
+    #8000.0;
+    t1 = $realtime;
+
+    for (int p = 0; p < 4; p++) begin
+      gbps = real'(tx_checked_words[p] - words_tx0[p]) * 256.0 / (t1 - t0);
+      $display("port %0d tile to far end %0.1f Gb/s", p, gbps);
+      if (gbps < lowest) lowest = gbps;
+      gbps = real'(sink_good_words[p] - words_rx0[p]) * 256.0 / (t1 - t0);
+      $display("port %0d far end to switch core %0.1f Gb/s", p, gbps);
+      if (gbps < lowest) lowest = gbps;
+      $display("FIGURE port%0d_data_words %0d", p, tx_data_words[p] - data0[p]);
+      $display("FIGURE port%0d_ack_words %0d", p, tx_ack_words[p] - ack0[p]);
+      $display("FIGURE port%0d_fc_words %0d", p, tx_fc_words[p] - fc0[p]);
+      $display("port %0d acknowledge round trip %0.1f to %0.1f ns", p, round_trip_min_ns[p], round_trip_max_ns[p]);
+    end
+    $display("FIGURE port_gbps %0.1f", lowest);
+    if (lowest < 190.0) begin
+      fail($sformatf("lowest port rate %0.1f Gb/s, goal 190", lowest));
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      register_read(port_status(p, TABLE_FULL), rdata);
+      $display("port %0d TABLE_FULL %0d over the %0.0f ns window", p, rdata, t1 - t0);
+      if (rdata != 0) begin
+        fail($sformatf("port %0d TABLE_FULL reads %0d in the error-free workload", p, rdata));
+      end
+      if (sink_error_packets[p] != 0) begin
+        fail($sformatf("port %0d delivered %0d error-marked packets without errors on the line", p,
+                       sink_error_packets[p]));
+      end
+    end
+    drain_and_check(4'hF, 3000.0);
+
+    // counters against what the far end and the switch core saw
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_status(p, TX_PACKETS), 32'hFFFF_FFFF, tx_checked[p]);
+      expect_read(port_status(p, RX_PACKETS), 32'hFFFF_FFFF, sink_good[p]);
+      expect_read(port_status(p, ACK_SENT), 32'hFFFF_FFFF, tx_ack_words[p]);
+      expect_read(port_status(p, FC_SENT), 32'hFFFF_FFFF, tx_fc_words[p]);
+      expect_read(port_status(p, NAK_SENT), 32'hFFFF_FFFF, 32'h0);
+      expect_read(port_status(p, REPLAYS), 32'hFFFF_FFFF, 32'h0);
+      expect_read(port_status(p, CRC_ERRORS), 32'hFFFF_FFFF, 32'h0);
+      expect_read(port_status(p, DUPLICATES), 32'hFFFF_FFFF, 32'h0);
+      expect_read(port_status(p, SEQ), 32'h0FFF_0FFF, {4'h0, partner[p].tx_next, 4'h0, partner[p].expected});
+    end
+  endtask
+
+  // nak placed at every word position and slot phase
+
+  // The bound is taken at the pcs pins. The first replayed word must leave
+  // within 12 core cycles plus 3 pcs cycles (transmit crossing and one
+  // pcs_tx_ready hole) of the later of two instants: the end of the packet
+  // in progress at pcs_tx, and the nak's arrival at pcs_rx plus a receive
+  // allowance of 4 pcs cycles and 10 core cycles (crossing and decode).
+  task automatic test_replay_nak();
+    real receive_allowance;
+    real decision_bound;
+    real worst = -1.0e9;
+    real margin;
+    int covered[4][32];
+    int placed;
+    int events;
+    bit done;
+    real start;
+
+    receive_allowance = 4.0 * 1.2047 + 10.0 * core_period_ns;
+    decision_bound = 12.0 * core_period_ns + 3.0 * 1.2047;
+    for (int p = 0; p < 4; p++) begin
+      source_gap_percent[p] = 40;
+      partner[p].ack_interval_ns = 20.0;
+    end
+    start_all(8);
+    for (int p = 0; p < 4; p++) begin
+      partner[p].send_data = 1'b0;
+    end
+    wait_all_active(3000.0);
+    #500.0;
+    for (int p = 0; p < 4; p++) begin
+      sweep_enable[p] = 1'b1;
+    end
+    start = $realtime;
+    do begin
+      #500.0;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (sweep_target[p] < 32) done = 1'b0;
+      end
+    end while (!done && $realtime - start < 20000.0);
+    for (int p = 0; p < 4; p++) begin
+      sweep_enable[p] = 1'b0;
+      if (sweep_target[p] < 32) begin
+        fail($sformatf("port %0d nak sweep reached %0d of 32 placements", p, sweep_target[p]));
+      end
+      foreach (replay_after_nak_ns[p][i]) begin
+        margin = replay_after_nak_ns[p][i] - receive_allowance;
+        if (replay_after_eop_ns[p][i] < margin) margin = replay_after_eop_ns[p][i];
+        covered[p][replay_position[p][i] * 4 + replay_phase[p][i]]++;
+        events++;
+        if (margin > worst) worst = margin;
+        if (margin > decision_bound) begin
+          fail($sformatf("port %0d nak at word %0d phase %0d: first replayed word %0.2f ns after the nak, %0.2f ns after the previous word, bound %0.2f ns",
+                         p, replay_position[p][i], replay_phase[p][i], replay_after_nak_ns[p][i],
+                         replay_after_eop_ns[p][i], decision_bound));
+        end
+      end
+      placed = 0;
+      for (int b = 0; b < 32; b++) begin
+        if (covered[p][b] > 0) placed++;
+      end
+      $display("port %0d: %0d of 32 word-position and slot-phase bins placed", p, placed);
+      if (placed < 32) begin
+        fail($sformatf("port %0d covered %0d of 32 nak placements", p, placed));
+      end
+    end
+    $display("replay after nak: %0d placements, worst excess %0.2f ns against a bound of %0.2f ns",
+             events, worst, decision_bound);
+    $display("FIGURE replay_excess_ns %0.2f", worst);
+    drain_and_check(4'hF, 3000.0);
+  endtask
+
+  // errors on the line in both directions
+
+  task automatic test_errors();
+    logic [31:0] rdata;
+    int accepted_before;
+    int sent_before;
+    for (int p = 0; p < 4; p++) begin
+      source_random_length[p] = 16;
+      source_vl15[p] = 1'b1;
+      partner[p].random_length = 16;
+      partner[p].use_vl15 = 1'b1;
+      partner[p].replay_timeout_ns = 1500.0;
+      partner[p].nak_timeout_ns = 800.0;
+      sink_stall_percent[p] = 5;
+    end
+    link_up = 4'hF;
+    release_resets();
+    for (int p = 0; p < 4; p++) begin
+      set_timers(p, 80, 50);
+      start_traffic(p, 8);
+      enable_port(p, 1'b1);
+    end
+    wait_all_active(3000.0);
+    for (int p = 0; p < 4; p++) begin
+      faults[p].in_corrupt_data = 2;
+      faults[p].in_corrupt_header = 1;
+      faults[p].in_drop_data = 1;
+      faults[p].in_drop_ack = 20;
+      faults[p].in_drop_nak = 30;
+      faults[p].in_drop_fc = 30;
+      faults[p].out_corrupt_data = 2;
+      faults[p].out_drop_data = 1;
+      faults[p].out_drop_control = 20;
+    end
+    #12000.0;
+    for (int p = 0; p < 4; p++) begin
+      faults[p] = new();
+    end
+    drain_and_check(4'hF, 8000.0);
+
+    // a lone packet lost on the line, found only by the tile's replay timer
+    accepted_before = partner[0].accepted_count;
+    faults[0].out_drop_data = 100;
+    source_packets[0] = 0;
+    source_enable[0] = 1'b1;
+    while (source_packets[0] < 1) #1.0;
+    source_enable[0] = 1'b0;
+    #300.0;
+    faults[0].out_drop_data = 0;
+    drain_and_check(4'h1, 5000.0);
+    if (partner[0].accepted_count == accepted_before) begin
+      fail("packet lost on the line was never replayed by the timer");
+    end
+
+    // The ack for the far end's last packet is lost, so its timer replays the
+    // packet and the tile has to acknowledge the duplicate.
+    sent_before = partner[1].sent_count;
+    accepted_before = sink_good[1];
+    faults[1].out_drop_control = 100;
+    partner[1].send_data = 1'b1;
+    while (partner[1].sent_count == sent_before) #1.0;
+    partner[1].send_data = 1'b0;
+    while (sink_good[1] == accepted_before) #1.0;
+    #400.0;
+    faults[1].out_drop_control = 0;
+    drain_and_check(4'h2, 5000.0);
+
+    for (int p = 0; p < 4; p++) begin
+      register_read(port_status(p, CRC_ERRORS), rdata);
+      $display("port %0d CRC_ERRORS %0d", p, rdata);
+      if (rdata == 0) fail($sformatf("port %0d counted no crc errors", p));
+      register_read(port_status(p, NAK_SENT), rdata);
+      $display("port %0d NAK_SENT %0d", p, rdata);
+      if (rdata == 0) fail($sformatf("port %0d sent no nak", p));
+      register_read(port_status(p, REPLAYS), rdata);
+      $display("port %0d REPLAYS %0d", p, rdata);
+      if (rdata == 0) fail($sformatf("port %0d started no replay", p));
+      if (sink_error_packets[p] == 0) fail($sformatf("port %0d marked no corrupted packet", p));
+    end
+    register_read(port_status(0, TIMEOUTS), rdata);
+    $display("port 0 TIMEOUTS %0d", rdata);
+    if (rdata == 0) fail("port 0 counted no replay timeout");
+  endtask
+
+  // credit exhaustion and recovery
+
+  int credit_empty_cycles[4];
+  always @(posedge core_clk) begin
+    for (int p = 0; p < 4; p++) begin
+      if (core_rst_n && xbar_tx_credit[p] != 8'hFF) begin
+        credit_empty_cycles[p]++;
+      end
+    end
+  end
+
+  task automatic test_credit();
+    logic [31:0] rdata;
+    bit done;
+    for (int p = 0; p < 4; p++) begin
+      partner[p].fc_period_ns = 100.0;
+      partner[p].hold_ns = 1500.0;
+      sink_hold_cycles[p] = 1500;
+      for (int v = 0; v < 8; v++) begin
+        partner[p].vl_size[v] = 12;
+      end
+      source_random_length[p] = 8;
+      partner[p].random_length = 8;
+    end
+    link_up = 4'hF;
+    release_resets();
+    for (int p = 0; p < 4; p++) begin
+      set_vl_sizes(p, 12);
+      set_periods(p, 4, 32);
+      start_traffic(p, 8);
+      enable_port(p, 1'b1);
+    end
+    wait_all_active(3000.0);
+
+    // lost flow control both ways
+    for (int p = 0; p < 4; p++) begin
+      faults[p].in_drop_fc = 50;
+      faults[p].out_drop_control = 50;
+    end
+    #5000.0;
+    for (int p = 0; p < 4; p++) begin
+      faults[p].in_drop_fc = 0;
+      faults[p].out_drop_control = 0;
+    end
+
+    // one corrupted packet each way, flow control faster than the round trip
+    for (int p = 0; p < 4; p++) begin
+      faults[p].in_corrupt_data = 100;
+      faults[p].out_corrupt_data = 100;
+    end
+    do begin
+      #1.0;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (faults[p].in_corrupted > 0) faults[p].in_corrupt_data = 0;
+        if (faults[p].out_corrupted > 0) faults[p].out_corrupt_data = 0;
+        if (faults[p].in_corrupted == 0 || faults[p].out_corrupted == 0) done = 1'b0;
+      end
+    end while (!done);
+    #4000.0;
+    drain_and_check(4'hF, 8000.0);
+    #3000.0;
+
+    for (int p = 0; p < 4; p++) begin
+      if (credit_empty_cycles[p] == 0) fail($sformatf("port %0d never ran out of transmit credit", p));
+      for (int v = 0; v < 8; v++) begin
+        if (sink_max_occupied[p][v] < vl_size[p][v] / 2) begin
+          fail($sformatf("port %0d VL%0d switch-core buffer reached only %0d of %0d blocks", p, v,
+                         sink_max_occupied[p][v], vl_size[p][v]));
+        end
+        register_read(port_status(p, TX_CREDIT + 10'(4 * v)), rdata);
+        if (rdata[27:16] != 12'(tx_blocks[p][v])) begin
+          fail($sformatf("port %0d VL%0d FCTBS %0d, blocks delivered %0d", p, v, rdata[27:16], tx_blocks[p][v] % 4096));
+        end
+      end
+      check_credit_restored(p);
+      $display("port %0d transmit credit short for %0d cycles, far end buffer peak %0d of %0d blocks", p,
+               credit_empty_cycles[p], partner[p].max_occupied[0], partner[p].vl_size[0]);
+    end
+  endtask
+
+  // core reset alone in mid-traffic
+
+  task automatic wait_switch_core_empty(real timeout_ns);
+    real start = $realtime;
+    bit empty;
+    do begin
+      #50.0;
+      empty = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        for (int v = 0; v < 8; v++) begin
+          if (sink_occupied[p][v] != 0) empty = 1'b0;
+        end
+      end
+    end while (!empty && $realtime - start < timeout_ns);
+    if (!empty) fail("switch-core buffers did not empty");
+  endtask
+
+  task automatic check_reset_values();
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_ctrl(p), 32'h1, 32'h0);
+      expect_read(port_ctrl(p) + 16'h0004, 32'h01FF_00FF, {7'h0, 9'd64, 8'h00, 8'(64 * p)});
+      expect_read(port_ctrl(p) + 16'h0008, 32'h0FFF_0FFF, {4'h0, 12'd64, 4'h0, 12'd256});
+      expect_read(port_ctrl(p) + 16'h000C, 32'h00FF_0FFF, {8'h0, 8'd32, 4'h0, 12'd67});
+      for (int k = 0; k < 4; k++) begin
+        expect_read(port_ctrl(p) + 16'h0010 + 16'(4 * k), 32'h0FFF_0FFF, {4'h0, 12'd1024, 4'h0, 12'd1024});
+      end
+    end
+  endtask
+
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    bit error;
+    real took;
+    real enabled_at[4];
+    logic [3:0] pending;
+    int progress[4];
+
+    start_all(8);
+    wait_all_active(3000.0);
+    #3000.0;
+
+    @(negedge core_clk);
+    core_rst_n = 1'b0;
+    #60.0;
+    @(negedge cfg_clk);
+    core_rst_n = 1'b1;
+    reg_access(1'b0, ID, '0, rdata, error, 1'b1);
+    if (error || rdata != 32'h4C4C5231) begin
+      fail($sformatf("first access after core reset: ID 0x%08h, reg_error %0d", rdata, error));
+    end
+    check_reset_values();
+
+    // software waits for the switch core to empty the port's buffers
+    wait_switch_core_empty(5000.0);
+
+    // The bound is the 2048-cycle hold-off after a core reset (1.93 us), one
+    // INIT exchange over the 300 ns round trip, and the polling of four ports.
+    for (int p = 0; p < 4; p++) begin
+      enable_port(p, 1'b1);
+      enabled_at[p] = $realtime;
+    end
+    pending = 4'hF;
+    while (pending != 0 && $realtime - enabled_at[3] < 3000.0) begin
+      for (int p = 0; p < 4; p++) begin
+        if (pending[p]) begin
+          reg_access(1'b0, port_status(p, LINK), '0, rdata, error);
+          if (!error && rdata[1:0] == 2'd2) begin
+            pending[p] = 1'b0;
+            took = $realtime - enabled_at[p];
+            $display("port %0d ACTIVE %0.0f ns after software enabled it", p, took);
+            if (took > 2800.0) fail($sformatf("port %0d resynchronized %0.0f ns after its enable, bound 2800 ns", p, took));
+            if (!rdata[2]) fail($sformatf("port %0d kept flag clear after the resync", p));
+          end
+        end
+      end
+    end
+    if (pending != 0) fail($sformatf("ports 0x%0h never resynchronized after the core reset", pending));
+    for (int p = 0; p < 4; p++) begin
+      progress[p] = tx_checked[p] + sink_good[p];
+    end
+    #3000.0;
+    for (int p = 0; p < 4; p++) begin
+      if (tx_checked[p] + sink_good[p] - progress[p] < 100) begin
+        fail($sformatf("port %0d moved only %0d packets after the core reset", p, tx_checked[p] + sink_good[p] - progress[p]));
+      end
+      $display("port %0d: far end discarded %0d unacked packets at the resync", p, partner[p].discarded_ids.size());
+    end
+    drain_and_check(4'hF, 3000.0);
+  endtask
+
+  // pcs reset alone, and while the port is gated off
+
+  task automatic test_reset_pcs();
+    bit error;
+    real took;
+    logic [31:0] rdata;
+
+    start_all(8);
+    wait_all_active(3000.0);
+    #2000.0;
+    for (int p = 0; p < 4; p++) begin
+      @(negedge pcs_clk[p]);
+      pcs_rst_n[p] = 1'b0;
+      #(20.0 + 7.0 * p);
+      @(negedge cfg_clk);
+      pcs_rst_n[p] = 1'b1;
+      watch_first[p] = 1'b1;
+      probe_read(port_status(p, LINK), error, 1'b1);
+      #400.0;
+      wait_active(p, 3000.0, took);
+      if (watch_first[p] || tx_first_kind[p] != TYPE_INIT) begin
+        fail($sformatf("port %0d sent a word of type %0d, not an INIT, first after its pcs reset", p, tx_first_kind[p]));
+      end
+      #1500.0;
+    end
+
+    // A pcs reset while gated off must leave no stale words behind. Traffic on
+    // the port stops first, so the gate closes without a packet in flight.
+    stop_traffic(2);
+    #1500.0;
+    @(negedge pcs_clk[2]);
+    link_up[2] = 1'b0;
+    wait_gate(2, 1'b0, 3000.0);
+    #200.0;
+    @(negedge pcs_clk[2]);
+    pcs_rst_n[2] = 1'b0;
+    #25.0;
+    @(negedge cfg_clk);
+    pcs_rst_n[2] = 1'b1;
+    probe_read(port_status(2, LINK), error, 1'b1);
+    #300.0;
+    wait_gate(2, 1'b0, 3000.0);
+    watch_first[2] = 1'b1;
+    @(negedge pcs_clk[2]);
+    link_up[2] = 1'b1;
+    wait_active(2, 3000.0, took);
+    if (tx_first_kind[2] != TYPE_INIT) begin
+      fail($sformatf("port 2 sent a word of type %0d before its INIT after the pcs reset", tx_first_kind[2]));
+    end
+    start_traffic(2, 8);
+    #2000.0;
+    drain_and_check(4'hF, 4000.0);
+  endtask
+
+  // register port reset alone
+
+  task automatic test_reset_cfg();
+    logic [31:0] rdata;
+    bit error;
+
+    start_all(8);
+    wait_all_active(3000.0);
+    #1000.0;
+    for (int k = 0; k < 8; k++) begin
+      @(negedge cfg_clk);
+      reg_req = 1'b1;
+      reg_write = 1'b0;
+      reg_addr = k < 6 ? port_status(k % 4, RX_PACKETS) : port_ctrl(k % 4);
+      repeat (k) @(negedge cfg_clk);
+      cfg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (3 + k % 3) @(negedge cfg_clk);
+      cfg_rst_n = 1'b1;
+      reg_access(1'b0, ID, '0, rdata, error, 1'b1);
+      if (error || rdata != 32'h4C4C5231) begin
+        fail($sformatf("first access after register port reset %0d: ID 0x%08h, reg_error %0d", k, rdata, error));
+      end
+      register_read(port_status(k % 4, LINK), rdata);
+      if (rdata[1:0] != 2'd2) fail($sformatf("port %0d left ACTIVE after a register port reset", k % 4));
+      #200.0;
+    end
+    #1000.0;
+    for (int p = 0; p < 4; p++) begin
+      if (sink_error_packets[p] != 0) fail($sformatf("port %0d marked packets bad across register port resets", p));
+    end
+    drain_and_check(4'hF, 3000.0);
+  endtask
+
+  // link down in mid-packet, each direction
+
+  task automatic test_link_down();
+    int rx_position[4] = '{1, 40, 100, 126};
+    int tx_position[4] = '{2, 40, 100, 127};
+    int errors_before;
+    int packets_before;
+    real dropped_at;
+    real waited;
+    real took;
+    real bound_ns;
+
+    bound_ns = 64.0 * core_period_ns;
+    for (int p = 0; p < 4; p++) begin
+      source_gap_percent[p] = 60;
+    end
+    start_all(128);
+    wait_all_active(3000.0);
+    #500.0;
+
+    for (int p = 0; p < 4; p++) begin
+      // the open receive packet must close with an error-marked word
+      waited = $realtime;
+      while (sink_open_words[p] != rx_position[p] && $realtime - waited < 5000.0) #0.5;
+      if (sink_open_words[p] != rx_position[p]) begin
+        fail($sformatf("port %0d never delivered word %0d of a packet", p, rx_position[p]));
+        continue;
+      end
+      @(negedge pcs_clk[p]);
+      errors_before = sink_error_packets[p];
+      link_up[p] = 1'b0;
+      dropped_at = $realtime;
+      while (sink_error_packets[p] == errors_before && $realtime - dropped_at < 2000.0) #0.5;
+      took = $realtime - dropped_at;
+      $display("port %0d link down after %0d delivered words: error-marked last word after %0.1f ns", p,
+               rx_position[p], took);
+      if (took > bound_ns) begin
+        fail($sformatf("port %0d open receive packet closed %0.1f ns after link down, bound %0.1f ns", p,
+                       took, bound_ns));
+      end
+      wait_gate(p, 1'b0, 3000.0);
+      @(negedge pcs_clk[p]);
+      link_up[p] = 1'b1;
+      wait_active(p, 3000.0, took);
+      #300.0;
+
+      // the rest of the half-accepted transmit packet is taken in
+      waited = $realtime;
+      while (source_words_accepted[p] != tx_position[p] && $realtime - waited < 5000.0) #0.5;
+      if (source_words_accepted[p] != tx_position[p]) begin
+        fail($sformatf("port %0d never took word %0d of a packet", p, tx_position[p]));
+        continue;
+      end
+      @(negedge pcs_clk[p]);
+      packets_before = source_packets[p];
+      link_up[p] = 1'b0;
+      dropped_at = $realtime;
+      while (source_packets[p] == packets_before && $realtime - dropped_at < 2000.0) #1.0;
+      if (source_packets[p] == packets_before) begin
+        fail($sformatf("port %0d half-accepted packet not completed after link down", p));
+      end
+      source_enable[p] = 1'b0;
+      wait_gate(p, 1'b0, 3000.0);
+      source_enable[p] = 1'b1;
+      @(negedge pcs_clk[p]);
+      link_up[p] = 1'b1;
+      wait_active(p, 3000.0, took);
+    end
+
+    // clean traffic afterwards
+    for (int p = 0; p < 4; p++) begin
+      source_gap_percent[p] = 0;
+      start_traffic(p, 8);
+    end
+    #2000.0;
+    drain_and_check(4'hF, 4000.0);
+    for (int p = 0; p < 4; p++) begin
+      if (sink_error_packets[p] < 1 || sink_error_packets[p] > 2) begin
+        fail($sformatf("port %0d delivered %0d error-marked packets over two link drops", p, sink_error_packets[p]));
+      end
+    end
+  endtask
+
+  // bring-up registers with the link down, and accesses around gate-off
+
+  task automatic test_registers();
+    logic [31:0] rdata;
+    logic [31:0] share[4];
+    logic [31:0] timers[4];
+    logic [31:0] periods[4];
+    logic [31:0] sizes[4][4];
+    bit error;
+    real took;
+    int outcomes[2];
+
+    release_resets();
+    expect_read(ID, 32'hFFFF_FFFF, 32'h4C4C5231);
+    expect_read(GATE_STATUS, 32'h000F_FF1F, 32'h000F_0000);
+    register_write(STORE_CTRL, 32'h1);
+    expect_read(STORE_CTRL, 32'h1, 32'h1);
+    expect_read(GATE_STATUS, 32'h0000_0010, 32'h0000_0010);
+    register_write(STORE_CTRL, 32'h0);
+    expect_read(STORE_CTRL, 32'h1, 32'h0);
+
+    for (int p = 0; p < 4; p++) begin
+      share[p] = {7'h0, 9'd64, 8'h00, 8'(64 * (3 - p))};
+      timers[p] = {4'h0, 12'(60 + p), 4'h0, 12'(300 + p)};
+      periods[p] = {8'h0, 8'(24 + p), 4'h0, 12'(40 + p)};
+      register_write(port_ctrl(p) + 16'h0004, share[p]);
+      register_write(port_ctrl(p) + 16'h0008, timers[p]);
+      register_write(port_ctrl(p) + 16'h000C, periods[p]);
+      for (int k = 0; k < 4; k++) begin
+        sizes[p][k] = {4'h0, 12'(500 + 16 * k + 8 + p), 4'h0, 12'(500 + 16 * k + p)};
+        register_write(port_ctrl(p) + 16'h0010 + 16'(4 * k), sizes[p][k]);
+        vl_size[p][2 * k] = 500 + 16 * k + p;
+        vl_size[p][2 * k + 1] = 500 + 16 * k + 8 + p;
+      end
+    end
+    for (int p = 0; p < 4; p++) begin
+      expect_read(port_ctrl(p) + 16'h0004, 32'h01FF_00FF, share[p]);
+      expect_read(port_ctrl(p) + 16'h0008, 32'h0FFF_0FFF, timers[p]);
+      expect_read(port_ctrl(p) + 16'h000C, 32'h00FF_0FFF, periods[p]);
+      for (int k = 0; k < 4; k++) begin
+        expect_read(port_ctrl(p) + 16'h0010 + 16'(4 * k), 32'h0FFF_0FFF, sizes[p][k]);
+      end
+      reg_access(1'b0, port_status(p, LINK), '0, rdata, error);
+      if (!error || rdata != 0) fail($sformatf("port %0d status read with its gate off: reg_error %0d data 0x%08h", p, error, rdata));
+    end
+    reg_access(1'b0, 16'h0200, '0, rdata, error);
+    if (!error || rdata != 0) fail("read of an unmapped top address did not return reg_error");
+    reg_access(1'b1, 16'h0204, 32'hFFFF_FFFF, rdata, error);
+    if (!error) fail("write of an unmapped top address did not return reg_error");
+
+    // bring-up on the programmed values
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+      enable_port(p, 1'b1);
+    end
+    link_up = 4'hF;
+    wait_all_active(3000.0);
+    expect_read(GATE_STATUS, 32'h0000_FF1F, 32'h0000_FF1F);
+    for (int p = 0; p < 4; p++) begin
+      reg_access(1'b1, port_ctrl(p) + 16'h0004, 32'h0040_0000, rdata, error);
+      if (!error) fail($sformatf("port %0d store share write accepted with the gate on", p));
+      reg_access(1'b1, port_ctrl(p) + 16'h0010, 32'h0000_0001, rdata, error);
+      if (!error) fail($sformatf("port %0d VL size write accepted with the gate on", p));
+      expect_read(port_ctrl(p) + 16'h0004, 32'h01FF_00FF, share[p]);
+      expect_read(port_ctrl(p) + 16'h0010, 32'h0FFF_0FFF, sizes[p][0]);
+    end
+    #1000.0;
+    for (int p = 0; p < 4; p++) begin
+      if (partner[p].fc_since_resync == 0) begin
+        fail($sformatf("port %0d sent no flow-control packet after bring-up", p));
+        continue;
+      end
+      for (int v = 0; v < 8; v++) begin
+        if (partner[p].first_fc_limit[v] != 12'(vl_size[p][v])) begin
+          fail($sformatf("port %0d first flow-control packet gives VL%0d limit %0d, programmed size %0d", p, v,
+                         partner[p].first_fc_limit[v], vl_size[p][v]));
+        end
+      end
+    end
+    #1000.0;
+    stop_traffic(0);
+    #1000.0;
+
+    // A port status read swept across gate-off. The link drops from 12 ns
+    // before the request to 45 ns after it, one pcs cycle further each time.
+    for (int k = 0; k < 48; k++) begin
+      @(negedge cfg_clk);
+      fork
+        begin
+          #(48.0 + 1.2047 * k);
+          @(negedge pcs_clk[0]);
+          link_up[0] = 1'b0;
+        end
+      join_none
+      repeat (6) @(negedge cfg_clk);
+      probe_read(port_status(0, LINK), error, 1'b1);
+      outcomes[error]++;
+      #150.0;
+      @(negedge pcs_clk[0]);
+      link_up[0] = 1'b1;
+      #150.0;
+    end
+
+    $display("reads around gate-off: %0d with data, %0d with reg_error", outcomes[0], outcomes[1]);
+    if (outcomes[0] == 0 || outcomes[1] == 0) begin
+      fail("the read sweep did not cross gate-off");
+    end
+
+    // and across the cycles after a core reset
+    for (int k = 0; k < 12; k++) begin
+      core_rst_n = 1'b0;
+      #40.0;
+      @(negedge cfg_clk);
+      core_rst_n = 1'b1;
+      repeat (k) @(negedge cfg_clk);
+      probe_read(port_status(k % 4, LINK), error, 1'b1);
+      probe_read(port_status(k % 4, SEQ), error);
+      expect_read(ID, 32'hFFFF_FFFF, 32'h4C4C5231);
+    end
+
+    // back to traffic on defaults
+    wait_switch_core_empty(5000.0);
+    for (int p = 0; p < 4; p++) begin
+      for (int v = 0; v < 8; v++) begin
+        vl_size[p][v] = 1024;
+      end
+      start_traffic(p, 8);
+      enable_port(p, 1'b1);
+    end
+    wait_all_active(3000.0);
+    #1500.0;
+    drain_and_check(4'hF, 3000.0);
+  endtask
+
+  // gating a port off and on in mid-traffic
+
+  // The port is taken down by its link (port 1) or by software (port 2).
+  // Ports 0 and 3 keep running beside it.
+  task automatic test_gating(bit by_software);
+    logic [31:0] rdata;
+    real took;
+    int p = by_software ? 2 : 1;
+
+    for (int p = 0; p < 4; p++) begin
+      sink_hold_cycles[p] = 600;
+    end
+    start_all(8);
+    wait_all_active(3000.0);
+    #1500.0;
+    for (int round = 0; round < 3; round++) begin
+      if (by_software) begin
+        enable_port(p, 1'b0);
+      end else begin
+        @(negedge pcs_clk[p]);
+        link_up[p] = 1'b0;
+      end
+      wait_gate(p, 1'b0, 3000.0);
+
+      // the switch core returns blocks while the port is off
+      #1000.0;
+      if (by_software) begin
+        enable_port(p, 1'b1);
+      end else begin
+        @(negedge pcs_clk[p]);
+        link_up[p] = 1'b1;
+      end
+      wait_active(p, 3000.0, took);
+      #800.0;
+    end
+    drain_and_check(4'hF, 6000.0);
+
+    // full credit again once every block is back
+    wait_switch_core_empty(3000.0);
+    #2500.0;
+    for (int q = 0; q < 4; q++) begin
+      check_credit_restored(q);
+    end
+  endtask
+
+  task automatic check_credit_restored(int p);
+    logic [31:0] rdata;
+    for (int v = 0; v < 8; v++) begin
+      register_read(port_status(p, RX_CREDIT + 10'(4 * v)), rdata);
+      if (rdata[27:16] != 0 || rdata[11:0] != partner[p].fctbs[v]) begin
+        fail($sformatf("port %0d VL%0d reads ABR %0d occupied %0d with the switch core empty, far end sent %0d",
+                       p, v, rdata[11:0], rdata[27:16], partner[p].fctbs[v]));
+      end
+      if (partner[p].last_fc_limit[v] - partner[p].fctbs[v] != 12'(vl_size[p][v])) begin
+        fail($sformatf("port %0d VL%0d advertises %0d blocks with the switch core empty, size %0d", p, v,
+                       12'(partner[p].last_fc_limit[v] - partner[p].fctbs[v]), vl_size[p][v]));
+      end
+    end
+  endtask
+
+  initial begin
+    string test = "workload";
+    init();
+    void'($value$plusargs("test=%s", test));
+    $display("test %s, core clock %0.4f ns", test, core_period_ns);
+    case (test)
+      "workload":   test_workload();
+      "replay_nak": test_replay_nak();
+      "errors":     test_errors();
+      "credit":     test_credit();
+      "reset_core": test_reset_core();
+      "reset_pcs":  test_reset_pcs();
+      "reset_cfg":  test_reset_cfg();
+      "link_down":  test_link_down();
+      "registers":  test_registers();
+      "gating_link":     test_gating(1'b0);
+      "gating_software": test_gating(1'b1);
+      default:      fail($sformatf("unknown test %s", test));
+    endcase
+    finish_run();
+  end
+
+endmodule
