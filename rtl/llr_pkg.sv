@@ -21,7 +21,6 @@ package llr_pkg;
   localparam int ACK_LSB = 216;
   localparam int ACK_VALID_BIT = 215;
   localparam int KEPT_BIT = 215;
-  localparam int ECHO_BIT = 214;
   localparam int HCRC_MSB = 207;
   localparam int HCRC_LSB = 200;
   localparam int HCRC_COVER_LSB = 208;

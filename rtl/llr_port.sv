@@ -70,7 +70,6 @@ module llr_port #(
   logic        drained;
   logic        init_pending;
   logic        init_ack_pending;
-  logic        init_ack_echo;
   logic        init_sent_episode;
   logic        init_sent;
   logic        init_ack_sent;
@@ -85,11 +84,11 @@ module llr_port #(
 
   // clock-crossing fifos
   logic         rx_write_valid;
-  logic [257:0] rx_write_data;
+  logic [258:0] rx_write_data;
   logic         rx_write_full;
   logic         rx_read_pop;
   logic         rx_read_empty;
-  logic [257:0] rx_read_data;
+  logic [258:0] rx_read_data;
   logic         rx_core_busy;
   logic         tx_write_valid;
   logic [257:0] tx_write_data;
@@ -138,6 +137,7 @@ module llr_port #(
   logic [3:0]   head_vl;
   logic         head_pop;
   logic         tx_input_idle;
+  logic [4:0]   transmit_words;
   logic [6:0]   head_blocks;
   logic         credit_ok;
   logic         issue_event;
@@ -232,7 +232,7 @@ module llr_port #(
   // each fifo leaves the status of its pcs side open
   /* verilator lint_off PINCONNECTEMPTY */
   llr_port_cdc_fifo #(
-    .WIDTH(258)
+    .WIDTH(259)
   ) u_rx_fifo (
     .write_clk  (pcs_clk),
     .write_rst_n(pcs_rst_n),
@@ -361,28 +361,26 @@ module llr_port #(
     .occupied      (occupied)
   );
 
-  llr_port_tx_input #(
-    .REPLAY_ENTRIES(REPLAY_ENTRIES)
-  ) u_tx_input (
-    .clk          (core_clk),
-    .rst_n        (core_rst_n),
-    .xbar_tx_data (xbar_tx_data),
-    .xbar_tx_valid(xbar_tx_valid),
-    .xbar_tx_ready(xbar_tx_ready),
-    .xbar_tx_sop  (xbar_tx_sop),
-    .xbar_tx_eop  (xbar_tx_eop),
-    .xbar_tx_bytes(xbar_tx_bytes),
-    .xbar_tx_vl   (xbar_tx_vl),
-    .allow_new    (port_run & (link_state == llr_pkg::LINK_ACTIVE)),
-    .table_count  (table_count),
-    .head_valid   (head_valid),
-    .head_data    (head_data),
-    .head_sop     (head_sop),
-    .head_eop     (head_eop),
-    .head_bytes   (head_bytes),
-    .head_vl      (head_vl),
-    .head_pop     (head_pop),
-    .idle         (tx_input_idle)
+  llr_port_tx_input u_tx_input (
+    .clk           (core_clk),
+    .rst_n         (core_rst_n),
+    .xbar_tx_data  (xbar_tx_data),
+    .xbar_tx_valid (xbar_tx_valid),
+    .xbar_tx_ready (xbar_tx_ready),
+    .xbar_tx_sop   (xbar_tx_sop),
+    .xbar_tx_eop   (xbar_tx_eop),
+    .xbar_tx_bytes (xbar_tx_bytes),
+    .xbar_tx_vl    (xbar_tx_vl),
+    .allow_new     (port_run & (link_state == llr_pkg::LINK_ACTIVE)),
+    .transmit_words(transmit_words),
+    .head_valid    (head_valid),
+    .head_data     (head_data),
+    .head_sop      (head_sop),
+    .head_eop      (head_eop),
+    .head_bytes    (head_bytes),
+    .head_vl       (head_vl),
+    .head_pop      (head_pop),
+    .idle          (tx_input_idle)
   );
 
   llr_port_tx_mux u_tx_mux (
@@ -419,10 +417,9 @@ module llr_port #(
     .expected_minus_one (expected_minus_one),
     .nak_pending        (nak_pending),
     .nak_sent           (nak_sent),
-    .accept_event       (accept_event),
+    .ack_request        (accept_event | count_duplicate),
     .init_pending       (init_pending),
     .init_ack_pending   (init_ack_pending),
-    .init_ack_echo      (init_ack_echo),
     .init_sent          (init_sent),
     .init_ack_sent      (init_ack_sent),
     .set_tx_next        (set_tx_next),
@@ -446,6 +443,7 @@ module llr_port #(
     .return_sop         (return_sop),
     .return_eop         (return_eop),
     .fifo_count         (tx_write_count),
+    .transmit_words     (transmit_words),
     .fifo_write         (tx_write_valid),
     .fifo_data          (tx_write_data),
     .count_tx_packet    (count_tx_packet),
@@ -563,7 +561,6 @@ module llr_port #(
     .init_pending     (init_pending),
     .init_sent_episode(init_sent_episode),
     .init_ack_pending (init_ack_pending),
-    .init_ack_echo    (init_ack_echo),
     .init_sent        (init_sent),
     .init_ack_sent    (init_ack_sent),
     .set_tx_next      (set_tx_next),

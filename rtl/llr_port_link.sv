@@ -21,7 +21,6 @@ module llr_port_link
   output logic        init_pending,
   output logic        init_sent_episode,
   output logic        init_ack_pending,
-  output logic        init_ack_echo,
   input  logic        init_sent,
   input  logic        init_ack_sent,
 
@@ -42,6 +41,8 @@ module llr_port_link
   assign run = port_run & ~fifo_busy;
 
   logic [9:0] init_timer;
+  logic [10:0] holdoff_count;
+  logic       holdoff_done;
   logic       peer_kept_episode;
   logic       episode_start;
   logic       complete;
@@ -50,7 +51,8 @@ module llr_port_link
   // an episode starts at bring-up and at an INIT received in ACTIVE
   // a drain that cannot finish (a captured sop waiting for a table entry,
   // store space or credit) is left for a new episode when the link returns
-  assign episode_start = (((link_state == LINK_DOWN) | (link_state == LINK_DRAIN)) & run)
+  assign episode_start = ((link_state == LINK_DOWN) & run & holdoff_done)
+                       | ((link_state == LINK_DRAIN) & run)
                        | ((link_state == LINK_ACTIVE) & run & init_event);
   assign complete = (link_state == LINK_INIT) & run & init_ack_event;
   assign peer_lost = kept & ~peer_kept & (init_event | complete) & run & ((link_state == LINK_INIT) | (link_state == LINK_ACTIVE));
@@ -64,7 +66,7 @@ module llr_port_link
       port_idle <= (link_state == LINK_DOWN) & ~port_run;
       case (link_state)
         LINK_DOWN: begin
-          if (run) begin
+          if (run && holdoff_done) begin
             link_state <= LINK_INIT;
           end
         end
@@ -91,6 +93,18 @@ module llr_port_link
           end
         end
       endcase
+    end
+  end
+
+  // The first INIT after a core reset waits 2048 cycles, so every word that the
+  // far end sent before the reset, and its answer to our old INIT, has arrived.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holdoff_count <= 11'd0;
+      holdoff_done <= 1'b0;
+    end else if (!holdoff_done) begin
+      holdoff_count <= holdoff_count + 11'd1;
+      holdoff_done <= holdoff_count == 11'h7FF;
     end
   end
 
@@ -122,14 +136,12 @@ module llr_port_link
     end
   end
 
-  // INIT_ACK owed, echoing the kept flag of the INIT it answers
+  // INIT_ACK owed
   always_ff @(posedge clk) begin
     if (!rst_n || ((link_state == LINK_DRAIN || link_state == LINK_DOWN) && !run)) begin
       init_ack_pending <= 1'b0;
-      init_ack_echo <= 1'b0;
     end else if (init_event) begin
       init_ack_pending <= 1'b1;
-      init_ack_echo <= peer_kept;
     end else if (init_ack_sent) begin
       init_ack_pending <= 1'b0;
     end

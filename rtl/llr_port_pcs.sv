@@ -1,4 +1,6 @@
-module llr_port_pcs (
+module llr_port_pcs
+  import llr_pkg::*;
+(
   input  logic         pcs_clk,
   input  logic         pcs_rst_n,
 
@@ -15,7 +17,7 @@ module llr_port_pcs (
   input  logic         pcs_tx_ready,
 
   output logic         rx_write_valid,
-  output logic [257:0] rx_write_data,
+  output logic [258:0] rx_write_data,
   input  logic         rx_write_full,
 
   input  logic         tx_read_empty,
@@ -52,7 +54,12 @@ module llr_port_pcs (
 
   assign rx_accept = rx_valid & link_up & ~rx_write_full & (rx_sop | ~dropping);
   assign rx_write_valid = rx_accept;
-  assign rx_write_data = {rx_data, rx_sop, rx_eop};
+  // the header check goes with each word, so the core side can apply a
+  // header ack in the cycle the word leaves the fifo
+  logic header_ok;
+
+  assign header_ok = crc8_header(rx_data[255:HCRC_COVER_LSB]) == rx_data[HCRC_MSB:HCRC_LSB];
+  assign rx_write_data = {header_ok, rx_data, rx_sop, rx_eop};
 
   always_ff @(posedge pcs_clk) begin
     if (!pcs_rst_n) begin

@@ -318,17 +318,13 @@ module llr_port_replay
     head_start <= entry_start[head];
   end
 
-  logic [10:0] used_held;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      used_held <= 11'd0;
       store_free <= 11'd0;
       store_used <= 10'd0;
     end else begin
-      used_held <= used_words;
-      store_free <= store_size - used_held;
-      store_used <= used_held[10] ? 10'h3FF : used_held[9:0];
+      store_free <= store_size - used_words;
+      store_used <= used_words[10] ? 10'h3FF : used_words[9:0];
     end
   end
 

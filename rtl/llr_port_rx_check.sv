@@ -11,7 +11,7 @@ module llr_port_rx_check
 
   // receive fifo, core side
   input  logic         fifo_empty,
-  input  logic [257:0] fifo_data,
+  input  logic [258:0] fifo_data,
   output logic         fifo_pop,
 
   // delivery queue
@@ -140,11 +140,20 @@ module llr_port_rx_check
     end
   end
 
+  // the header check comes from the pcs side with the word
+  logic [255:0] fifo_word;
+  logic         word0_header_ok;
+  logic         word0_ack_ok;
+
+  assign fifo_word = fifo_data[257:2];
+
   always_ff @(posedge clk) begin
     if (fifo_pop) begin
-      word0_data <= fifo_data[257:2];
+      word0_data <= fifo_word;
       word0_sop <= fifo_data[1];
       word0_eop <= fifo_data[0];
+      word0_header_ok <= fifo_data[258];
+      word0_ack_ok <= fifo_data[258] & fifo_data[1] & (fifo_word[TYPE_MSB:TYPE_LSB] == TYPE_DATA) & fifo_word[ACK_VALID_BIT];
     end
   end
 
@@ -154,6 +163,19 @@ module llr_port_rx_check
 
   assign crc_input = {word0_data[255:16], word0_eop ? 16'h0000 : word0_data[15:0]};
   assign word0_seq = word0_data[SEQ_MSB:SEQ_LSB];
+
+  // the ack of a data header is applied as the word leaves the fifo register
+  logic        header_ack;
+  logic        control_ack;
+  logic [11:0] control_ack_seq;
+
+  assign header_ack = advance & word0_ack_ok & acks_applied;
+
+  // A control ack from two words earlier can arrive in the same cycle. It is
+  // taken and the header ack dropped, so that a NAK keeps its ack part beside
+  // its replay request; the next header or ACK repeats a dropped ack.
+  assign ack_event = header_ack | control_ack;
+  assign ack_event_seq = control_ack ? control_ack_seq : word0_data[ACK_MSB:ACK_LSB];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -170,7 +192,7 @@ module llr_port_rx_check
     word1_sop <= word0_sop;
     word1_eop <= word0_eop;
     word1_partial <= crc16_partial(crc_input);
-    word1_header_ok <= crc8_header(word0_data[255:HCRC_COVER_LSB]) == word0_data[HCRC_MSB:HCRC_LSB];
+    word1_header_ok <= word0_header_ok;
     word1_diff <= word0_seq - expected;
     word1_diff_late <= word0_seq + ~expected;
   end
@@ -278,7 +300,7 @@ module llr_port_rx_check
   logic init_ack_now;
 
   assign init_ack_now = control_good & (word_type == TYPE_INIT_ACK) & (link_state == LINK_INIT)
-                      & init_sent_episode & (word1_data[ECHO_BIT] == kept);
+                      & init_sent_episode;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -332,7 +354,7 @@ module llr_port_rx_check
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ack_event <= 1'b0;
+      control_ack <= 1'b0;
       replay_event <= 1'b0;
       fc_event <= 1'b0;
       accept_event <= 1'b0;
@@ -344,9 +366,8 @@ module llr_port_rx_check
       count_rx_drop <= 1'b0;
       count_nak_received <= 1'b0;
     end else begin
-      ack_event <= (sop_word & (word_type == TYPE_DATA) & acks_applied & word1_header_ok & word_flag)
-                 | (control_good & acks_applied & (word_type == TYPE_ACK) & word_flag)
-                 | (control_good & acks_applied & (word_type == TYPE_NAK));
+      control_ack <= (control_good & acks_applied & (word_type == TYPE_ACK) & word_flag)
+                   | (control_good & acks_applied & (word_type == TYPE_NAK));
       replay_event <= control_good & active & (word_type == TYPE_NAK);
       fc_event <= control_good & active & (word_type == TYPE_FC) & fc_fresh;
       accept_event <= accept;
@@ -364,7 +385,7 @@ module llr_port_rx_check
   end
 
   always_ff @(posedge clk) begin
-    ack_event_seq <= (word_type == TYPE_NAK) ? word_ack - 12'd1 : word_ack;
+    control_ack_seq <= (word_type == TYPE_NAK) ? word_ack - 12'd1 : word_ack;
     replay_event_seq <= word_ack;
     fc_event_body <= word1_data[FC_BODY_MSB:16];
     accept_vl <= word1_sop ? word_vl : open_vl;

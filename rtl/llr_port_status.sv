@@ -101,12 +101,15 @@ module llr_port_status (
       read_value = {4'd0, expected, 4'd0, tx_next};
     end else if (request_addr == 10'h002) begin
       read_value = {6'd0, store_used, 10'd0, table_count};
-    end else if (request_addr >= COUNTER_BASE && request_addr < COUNTER_BASE + 10'(COUNTERS)) begin
-      read_value = counter[4'(request_addr - COUNTER_BASE)];
     end else if (request_addr[9:3] == 7'h04) begin
       read_value = {4'd0, fctbs[request_addr[2:0]], 4'd0, fccl_tx[request_addr[2:0]]};
     end else if (request_addr[9:3] == 7'h05) begin
       read_value = {4'd0, occupied[request_addr[2:0]], 4'd0, abr[request_addr[2:0]]};
+    end
+    for (int i = 0; i < COUNTERS; i++) begin
+      if (request_addr == COUNTER_BASE + 10'(i)) begin
+        read_value = counter[i];
+      end
     end
   end
 

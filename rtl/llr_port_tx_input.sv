@@ -1,6 +1,4 @@
-module llr_port_tx_input #(
-  parameter int REPLAY_ENTRIES = 32
-) (
+module llr_port_tx_input (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -13,7 +11,7 @@ module llr_port_tx_input #(
   input  logic [3:0]   xbar_tx_vl,
 
   input  logic         allow_new,
-  input  logic [5:0]   table_count,
+  input  logic [4:0]   transmit_words,
 
   output logic         head_valid,
   output logic [255:0] head_data,
@@ -45,22 +43,30 @@ module llr_port_tx_input #(
     end
   end
 
-  // three buffer entries and the head register; words always pass through
-  // the buffer, so its write enable does not wait for the issue decision
+  // Three buffer entries and the head register. Every word is written to the
+  // buffer, so its write enable does not wait for the issue decision. A word
+  // that finds the buffer empty and the head free also goes straight to the
+  // head, and its entry is released in the same cycle.
   logic [ENTRY_BITS-1:0] buffer [3];
   logic [1:0]            buffer_write;
   logic [1:0]            buffer_read;
   logic [1:0]            buffer_count;
+  logic [ENTRY_BITS-1:0] buffer_out;
   logic [ENTRY_BITS-1:0] head_entry;
   logic                  buffer_empty;
-  logic                  buffer_pop;
+  logic                  buffer_push;
+  logic                  head_load;
 
+  // words outside a packet are dropped, as after a core reset in mid-packet
+  assign buffer_push = pin_valid & (pin_entry[10] | in_packet);
   assign buffer_empty = buffer_count == 2'd0;
-  assign buffer_pop = (~head_valid | head_pop) & ~buffer_empty;
+  assign head_load = (~head_valid | head_pop) & (~buffer_empty | buffer_push);
 
   always_ff @(posedge clk) begin
-    if (pin_valid) begin
-      buffer[buffer_write] <= pin_entry;
+    for (int i = 0; i < 3; i++) begin
+      if (buffer_push && buffer_write == 2'(i)) begin
+        buffer[i] <= pin_entry;
+      end
     end
   end
 
@@ -70,27 +76,36 @@ module llr_port_tx_input #(
       buffer_read <= 2'd0;
       buffer_count <= 2'd0;
     end else begin
-      if (pin_valid) begin
+      if (buffer_push) begin
         buffer_write <= (buffer_write == 2'd2) ? 2'd0 : buffer_write + 2'd1;
       end
-      if (buffer_pop) begin
+      if (head_load) begin
         buffer_read <= (buffer_read == 2'd2) ? 2'd0 : buffer_read + 2'd1;
       end
-      buffer_count <= buffer_count + {1'b0, pin_valid} - {1'b0, buffer_pop};
+      buffer_count <= buffer_count + {1'b0, buffer_push} - {1'b0, head_load};
     end
+  end
+
+  // pointers run 0 to 2, the third entry serves the unused code too
+  always_comb begin
+    case (buffer_read)
+      2'd0: buffer_out = buffer[0];
+      2'd1: buffer_out = buffer[1];
+      default: buffer_out = buffer[2];
+    endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head_valid <= 1'b0;
     end else if (~head_valid | head_pop) begin
-      head_valid <= ~buffer_empty;
+      head_valid <= ~buffer_empty | buffer_push;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (buffer_pop) begin
-      head_entry <= buffer[buffer_read];
+    if (head_load) begin
+      head_entry <= buffer_empty ? pin_entry : buffer_out;
     end
   end
 
@@ -104,7 +119,7 @@ module llr_port_tx_input #(
   logic [2:0] stored_next;
   logic       in_packet_next;
 
-  assign stored_next = {2'b0, (head_valid & ~head_pop) | buffer_pop} + {1'b0, buffer_count} + {2'b0, pin_valid} - {2'b0, buffer_pop};
+  assign stored_next = {2'b0, head_valid & ~head_pop} + {1'b0, buffer_count} + {2'b0, buffer_push};
 
   always_comb begin
     in_packet_next = in_packet;
@@ -113,37 +128,46 @@ module llr_port_tx_input #(
     end
   end
 
-  // a sop is taken only with a table entry kept for it, so a packet that the
-  // switch core has begun can always be completed into the store, even in a
-  // drain with the link down; the word now at the pins decides between the
-  // three precomputed cases, which keeps two mux levels after the pins
+  // A new sop waits while PACE_WORDS or more words are queued toward the line,
+  // so that its table entry is not claimed long before the line can take it.
+  // Eleven covers the 13 cycles from the count to the pcs side of the fifo
+  // (9.5 words at 1.28 ns) and the two words by which the core-side count lags.
+  localparam int PACE_WORDS = 11;
+
   logic [2:0] sops_waiting;
-  logic [6:0] entries_claimed;
-  logic       room_after_pin;
-  logic       room_after_sop;
+  logic [5:0] queued;
+  logic       pace;
+  logic       pins_checked;
   logic       space;
+  logic       ready_body;
+  logic       ready_body_after_sop;
   logic       ready_next_sop;
-  logic       ready_next_sop_after_sop;
   logic       ready_idle;
   logic       take;
 
-  assign entries_claimed = {1'b0, table_count} + {4'd0, sops_waiting} + {6'd0, pin_valid & pin_entry[10]} + 7'd1;
-  assign room_after_pin = entries_claimed <= 7'(REPLAY_ENTRIES);
-  assign room_after_sop = entries_claimed < 7'(REPLAY_ENTRIES);
+  assign queued = {1'b0, transmit_words} + {4'd0, buffer_count} + {5'd0, head_valid} + {5'd0, pin_valid};
   assign space = stored_next <= 3'd2;
-  assign ready_next_sop = space & allow_new & room_after_pin;
-  assign ready_next_sop_after_sop = space & allow_new & room_after_sop;
-  assign ready_idle = space & (in_packet_next | (allow_new & room_after_pin));
+
+  // outside ACTIVE only a packet whose sop has been issued goes on
+  assign pins_checked = (sops_waiting == 3'd0) & ~(pin_valid & pin_entry[10]);
+
+  assign ready_body = space & (allow_new | (pins_checked & in_packet_next));
+  assign ready_body_after_sop = space & allow_new;
+  assign ready_next_sop = space & allow_new & pace;
+  assign ready_idle = space & ((in_packet_next & (allow_new | pins_checked)) | (allow_new & pace));
   assign take = xbar_tx_valid & xbar_tx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sops_waiting <= 3'd0;
+      pace <= 1'b0;
     end else begin
       sops_waiting <= sops_waiting + {2'd0, pin_valid & pin_entry[10]} - {2'd0, head_pop & head_sop};
+      pace <= queued < 6'(PACE_WORDS);
     end
   end
 
+  // the word now at the pins picks a precomputed case, two mux levels
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       in_packet <= 1'b0;
@@ -153,15 +177,17 @@ module llr_port_tx_input #(
       if (!take) begin
         xbar_tx_ready <= ready_idle;
       end else if (!xbar_tx_eop) begin
-        xbar_tx_ready <= space;
-      end else if (xbar_tx_sop) begin
-        xbar_tx_ready <= ready_next_sop_after_sop;
+        xbar_tx_ready <= xbar_tx_sop ? ready_body_after_sop : ready_body;
       end else begin
         xbar_tx_ready <= ready_next_sop;
       end
     end
   end
 
-  assign idle = ~head_valid & buffer_empty & ~pin_valid & ~in_packet;
+  // words of a packet not yet issued may stay here while the port is down
+  logic input_clear;
+
+  assign input_clear = head_valid ? head_sop : (buffer_empty & ~pin_valid);
+  assign idle = input_clear & ~(in_packet & pins_checked);
 
 endmodule

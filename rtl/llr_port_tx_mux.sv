@@ -43,12 +43,11 @@ module llr_port_tx_mux
   input  logic [11:0]       expected_minus_one,
   input  logic              nak_pending,
   output logic              nak_sent,
-  input  logic              accept_event,
+  input  logic              ack_request,
 
   // link control
   input  logic              init_pending,
   input  logic              init_ack_pending,
-  input  logic              init_ack_echo,
   output logic              init_sent,
   output logic              init_ack_sent,
   input  logic              set_tx_next,
@@ -78,6 +77,7 @@ module llr_port_tx_mux
 
   // transmit fifo, core side
   input  logic [3:0]        fifo_count,
+  output logic [4:0]        transmit_words,
   output logic              fifo_write,
   output logic [257:0]      fifo_data,
 
@@ -112,6 +112,7 @@ module llr_port_tx_mux
 
   assign stamp_exit = stamp_valid & stamp_send;
   assign fifo_total = {1'b0, fifo_count} + {1'b0, inflight};
+  assign transmit_words = fifo_total;
   assign space_ok = issued_last ? fifo_room_after_issue : fifo_room;
 
   logic [3:0] inflight_kept;
@@ -152,9 +153,9 @@ module llr_port_tx_mux
       hold_count <= 2'd0;
     end else begin
       check_ready <= head_valid & head_sop & ~head_pop & credit_ok & space_room & (hold_count == 2'd0) & ~credit_changed;
-      // store space trails an allocation by three cycles
+      // store space trails an allocation by two cycles
       if ((head_pop && head_sop) || credit_changed) begin
-        hold_count <= 2'd3;
+        hold_count <= 2'd2;
       end else if (hold_count != 2'd0) begin
         hold_count <= hold_count - 2'd1;
       end
@@ -215,16 +216,17 @@ module llr_port_tx_mux
   assign pick_replay = boundary & active & ~flushing & replay_ready & ~want_init_ack & ~want_init & ~want_nak & ~stamp_store_pending;
   assign pick_fc = control_ok & want_fc & ~want_init_ack & ~want_init & ~want_nak & ~replay_want;
   assign pick_ack = control_ok & want_ack & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc;
-  assign pick_new = boundary & stamp_clear & (space_ok | draining) & head_valid & head_sop & check_ready
-                  & ((active & ~flushing & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~want_ack) | draining);
+  // a packet not yet checked when the link leaves ACTIVE waits for the next one
+  assign pick_new = boundary & stamp_clear & space_ok & head_valid & head_sop & check_ready
+                  & active & ~flushing & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~want_ack;
   assign continue_new = in_new_packet & head_valid & (space_ok | draining);
 
   assign replay_go = pick_replay;
   assign head_pop = pick_new | continue_new;
   assign issue_control = pick_init_ack | pick_init | pick_nak | pick_fc | pick_ack;
   assign issue_valid = issue_control | head_pop;
-  // a packet is sent whole or not at all: one started in DRAIN, or cut by
-  // a drain, goes only to the store
+  // a packet is sent whole or not at all: one cut by a drain goes on into
+  // the store only
   logic packet_send;
 
   assign issue_send = issue_control | (pick_new ? sending : packet_send & sending);
@@ -286,7 +288,8 @@ module llr_port_tx_mux
   assign alloc_length = head_length;
   assign issue_event = pick_new;
 
-  // stand-alone ack
+  // stand-alone ack, also after a duplicate, since the far end only resends
+  // a packet that it has not seen acknowledged
   logic       ack_pending;
   logic [7:0] ack_timer;
   logic       header_sent;
@@ -301,7 +304,7 @@ module llr_port_tx_mux
     end else begin
       if (header_sent || pick_ack) begin
         ack_pending <= 1'b0;
-      end else if (accept_event) begin
+      end else if (ack_request) begin
         ack_pending <= 1'b1;
       end
       if (!ack_pending || header_sent || pick_ack) begin
@@ -363,7 +366,6 @@ module llr_port_tx_mux
       control_word[SEQ_MSB:SEQ_LSB] = tx_next;
       control_word[ACK_MSB:ACK_LSB] = expected;
       control_word[KEPT_BIT] = kept;
-      control_word[ECHO_BIT] = ~want_init & init_ack_echo;
     end else if (want_nak) begin
       control_word[TYPE_MSB:TYPE_LSB] = TYPE_NAK;
       control_word[ACK_MSB:ACK_LSB] = expected;
@@ -395,7 +397,7 @@ module llr_port_tx_mux
       count_nak_sent <= pick_nak;
       count_ack_sent <= pick_ack;
       count_fc_sent <= pick_fc;
-      count_table_full <= active & boundary & head_valid & head_sop & ~space_room;
+      count_table_full <= active & boundary & ~replay_want & space_ok & head_valid & head_sop & credit_ok & ~space_room;
     end
   end
 

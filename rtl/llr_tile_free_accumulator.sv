@@ -26,12 +26,24 @@ module llr_tile_free_accumulator (
     return_count <= free_count;
   end
 
+  // returns are dropped only from a core reset to the first enable after it,
+  // because the partition keeps its delivered counts across a disable
+  logic armed;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (port_enable) begin
+      armed <= 1'b1;
+    end
+  end
+
   // totals per vl, mod 4096
   always_ff @(posedge clk) begin
     for (int v = 0; v < 8; v++) begin
-      if (!rst_n || !port_enable) begin
+      if (!rst_n) begin
         free_total[12*v +: 12] <= '0;
-      end else if (return_valid && return_vl == 3'(v)) begin
+      end else if (armed && return_valid && return_vl == 3'(v)) begin
         free_total[12*v +: 12] <= free_total[12*v +: 12] + 12'(return_count);
       end
     end
