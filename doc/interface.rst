@@ -674,7 +674,9 @@ registers are ignored.
    * - 0x030
      - TABLE_FULL
      - WC
-     - cycles in which a sop waited for a table entry or for store space
+     - cycles in which the first word at the head of the transmit input has
+       credit and room in the transmit path but waits for a free table entry
+       or for store space
    * - 0x034
      - DISCARDED
      - WC

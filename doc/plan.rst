@@ -324,12 +324,18 @@ uses ceil(*n*/2) blocks.
 Transmit in normal operation
 ----------------------------
 
-A packet waiting at ``xbar_tx`` is accepted at its sop only when the link is
-ACTIVE, a table entry is free, the store share has free words for its whole
-length, and its VL has credit (section `Credits`_). Once the sop is accepted,
-the rest of the packet is accepted at one word per cycle whenever it is valid,
-unless the write buffer entry for the word's bank group or the transmit FIFO
-is full.
+A packet's first word is transferred from ``xbar_tx`` only when the packet
+passes the checks for a new packet: the link is ACTIVE, its VL has credit
+(section `Credits`_), a table entry is free, the store share has free words for
+its whole length, and the transmit path (transmit FIFO, stamp pipeline and
+input buffer) holds fewer than 11 words. ``xbar_tx_ready`` comes from a
+register, so the check is made on the first word while it waits in the input
+register, from registered state, and the word is transferred no earlier than
+the second cycle after it is first presented. The pacing keeps about 12 ns of
+words ahead of the line, so a packet takes its table entry shortly before it
+leaves and the acknowledge loop stays short. Once the first word is
+transferred, the rest of the packet is taken at one word per cycle whenever
+it is valid, unless the transmit path is full.
 
 The stamp writes type DATA, the VL from ``xbar_tx_vl``, sequence number
 ``tx_next`` (which then advances by one), acknowledge ``expected`` - 1 with
@@ -339,7 +345,9 @@ number, start word address, length, VL}, and FCTBS of the packet's VL advances
 by its blocks.
 
 Control words are inserted only between packets. When several are due at one
-boundary the order is INIT_ACK, INIT, NAK, replay, FC, ACK and new data. No FC
+boundary the order is INIT, INIT_ACK, NAK, replay, FC, ACK and new data. The
+port's own INIT goes first because two ports that each answered before
+sending could restart their episodes without end. No FC
 word is sent while a replay is pending or running.
 
 Acknowledges ride in the header of each outgoing DATA packet. A stand-alone
@@ -471,8 +479,9 @@ Link control
    * - DRAIN
      - entered when ``port_run`` falls. An open receive packet being
        delivered is closed with an error-marked last word. The rest of a
-       half-accepted ``xbar_tx`` packet is accepted, stamped, written to the
-       store and kept in the table, but not sent. The transmit pipeline is
+       half-accepted ``xbar_tx`` packet (its first word transferred) is
+       taken, stamped, written to the store and kept in the table, but not
+       sent. No new first word is transferred. The transmit pipeline is
        flushed. ``port_idle`` rises when this is done and no store or CSR
        access is in flight, and the state becomes DOWN. Table, sequence
        numbers and credit state are kept.
