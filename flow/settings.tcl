@@ -169,3 +169,25 @@ proc write_bump_sources {net_name layer_name pitch offset volts file} {
   }
   close $points
 }
+
+# Constraints must name only what exists, and must leave no endpoint untimed.
+# Both kinds of gap are only warnings in the timer, so the flow stops on them.
+proc read_sdc_strict {file} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $file} message]
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {$failed || [regexp {WARNING|ERROR} $text]} {
+    error "constraints $file: [expr {$failed ? $message : {see the warnings above}}]"
+  }
+}
+
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set text [sta::redirect_string_end]
+  puts -nonewline $text
+  if {[string trim $text] ne ""} {
+    error "constraint gaps found by check_setup"
+  }
+}

@@ -4,7 +4,8 @@ set out $build/port
 read_technology
 read_corner_libraries ss
 read_db $out/pdn.odb
-read_sdc $::env(PORT_SDC)
+read_sdc_strict $::env(PORT_SDC)
+check_constraints
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $port_signal_layers -clock $port_clock_layers

@@ -6,7 +6,8 @@ read_lef $build/port/llr_port.lef
 read_corner_libraries ss
 read_liberty $build/port/llr_port_ss.lib
 read_db $out/pdn.odb
-read_sdc $::env(TILE_SDC)
+read_sdc_strict $::env(TILE_SDC)
+check_constraints
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
