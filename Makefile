@@ -25,7 +25,7 @@ LAYOUT_FINAL_TARGETS ?= final-port final-tile
 # the partition's slow timing view for tile synthesis; empty keeps the partition a black box
 PARTITION_VIEW ?=
 
-.PHONY: help synth-port synth-tile place-partition equiv-port check-floorplan check-floorplan-tile \
+.PHONY: help check synth-port synth-tile place-partition equiv-port check-floorplan check-floorplan-tile \
   signoff-bench-port signoff-bench-tile signoff-early-port signoff-early-tile signoff-ci signoff FORCE
 
 help:
@@ -33,6 +33,7 @@ help:
 	@echo "place-partition             partition flow through global placement"
 	@echo "equiv-port                  placed partition netlist against the RTL"
 	@echo "check-floorplan             placed partition against the floorplan targets"
+	@echo "check                       the test command that CI runs"
 	@echo "signoff-ci                  sign-off checks that CI runs"
 	@echo "signoff                     every level to GDS, then full sign-off"
 	@echo "model                       protocol models"
@@ -107,6 +108,9 @@ signoff-early-port: place-partition
 
 signoff-early-tile: synth-tile
 	signoff run signoff/llr_tile.toml -j 4 --early $(SYN)/llr_tile/llr_tile.v --out $(CI_OUT)/llr_tile-early
+
+check:
+	bash scripts/check.sh
 
 signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
 
