@@ -4,7 +4,12 @@ set corner $::env(CORNER)
 
 read_technology
 read_corner_libraries $corner
-read_db $out/place.odb
+read_db [expr {[info exists ::env(ABSTRACT_SOURCE)] ? $::env(ABSTRACT_SOURCE) : "$out/place.odb"}]
+
+# A routed partition is modelled with its own clock tree and extracted
+# wires, so that the tile balances against the real pin-to-register latency.
+set routed [expr {[[[ord::get_db_block] findNet core_clk] getWire] ne "NULL"}]
+set ::clock_tree_built $routed
 
 # The view must not carry the driving cell of the clock port into its arcs,
 # so the constraints are read without set_driving_cell.
@@ -20,7 +25,14 @@ close $sdc
 read_sdc $out/abstract_$corner.sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/abstract_$corner.spef
+  read_spef $out/abstract_$corner.spef
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name llr_port_$corner $out/llr_port_$corner.lib
 
 # Activity propagated through the CRC trees reaches several transitions a
@@ -28,7 +40,7 @@ write_timing_model -library_name llr_port_$corner $out/llr_port_$corner.lib
 # workload's activity is read.
 set_power_activity -global -activity 0.1
 
-# Vectorless power before the clock tree, for the tile's drop analysis.
+# Vectorless power, for the tile's drop analysis.
 set power [open $out/llr_port_$corner.power w]
 puts $power [lindex [sta::design_power [sta::cmd_corner]] 3]
 close $power

@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is a layout run that decided something, and the record named in its last column gives
+the paths, the diagnosis and the change that followed. Setup slack is at the slow corner (SS)
+and hold slack at the fast corner (FF). Slacks, area and router markers are sign-off's figures
+where sign-off ran on the run's final DEF, otherwise the flow's own on extracted wires. DRC
+counts the router's markers, and the KLayout deck where the ``decks`` group ran.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 8 7 8 8 10 10 10 15
+
+   * - run
+     - stage reached
+     - worst setup slack (ps)
+     - TNS (ps)
+     - worst hold slack (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - utilization
+     - record
+   * - port 1
+     - routed, filled, GDS
+     - +29.4
+     - 0
+     - +6.1
+     - 0
+     - 0 router, deck not run
+     - 7,551.5
+     - 62.5%
+     - First route of the port partition
+   * - port 2
+     - routed, filled, GDS
+     - +25.7
+     - 0
+     - +14.2
+     - 0
+     - 0 router, 0 deck
+     - 7,680.8
+     - 63.6%
+     - Port buffers ahead of the clock tree
