@@ -54,8 +54,10 @@ $(LAYOUT)/port/abstract.inputs.sha256: FORCE
 	$(call stamp,flow/settings.tcl flow/abstract.tcl $(PORT_SDC))
 
 # One session a corner, so that each view holds its own corner's delays.
-$(PORT_ABSTRACT) &: $(LAYOUT)/port/abstract.inputs.sha256 $(LAYOUT)/port/place.odb
-	$(foreach corner,$(PORT_CORNERS),CORNER=$(corner) $(call pnr,flow/abstract.tcl,$(LAYOUT)/port/abstract_$(corner).log);)
+# The views come from the placement unless PORT_ABSTRACT_SOURCE names the routed database.
+PORT_ABSTRACT_SOURCE ?= $(LAYOUT)/port/place.odb
+$(PORT_ABSTRACT) &: $(LAYOUT)/port/abstract.inputs.sha256 $(PORT_ABSTRACT_SOURCE)
+	$(foreach corner,$(PORT_CORNERS),ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNER=$(corner) $(call pnr,flow/abstract.tcl,$(LAYOUT)/port/abstract_$(corner).log);)
 
 # tile
 $(LAYOUT)/tile/floorplan.inputs.sha256: FORCE
@@ -86,3 +88,116 @@ $(LAYOUT)/tile/groute.odb: $(LAYOUT)/tile/groute.inputs.sha256 $(LAYOUT)/tile/pl
 	$(call pnr,flow/groute.tcl,$(@D)/groute.log)
 	tclsh flow/congestion_map.tcl $(@D)/congestion.map $(@D)/congestion.png
 	cat $(@D)/boundaries.rpt
+
+# partition from the clock tree on; PORT_STAGE_DIR may name a copy of the placed database
+PORT_STAGE_DIR ?= $(LAYOUT)/port
+export PORT_STAGE_DIR
+
+# The tree builder trades skew for slack unless it is bounded. The slew aim at SS
+# leaves the typical corner under the 60 ps limit at register clock pins.
+CTS_ARGS := -max_skew 45 -max_slew 55
+POST_ROUTE_TCL := tools/port_post_route.tcl
+export CTS_ARGS POST_ROUTE_TCL
+
+.PHONY: port-cts port-route port-final final-port
+
+port-cts: $(PORT_STAGE_DIR)/cts.odb
+port-route: $(PORT_STAGE_DIR)/route.odb
+port-final: $(PORT_STAGE_DIR)/final.def
+final-port: port-final
+
+ifneq ($(abspath $(PORT_STAGE_DIR)),$(abspath $(LAYOUT)/port))
+$(PORT_STAGE_DIR)/place.odb: $(LAYOUT)/port/place.odb
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+$(PORT_STAGE_DIR)/cts.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(CTS_ARGS)' | cmp -s - $@ || echo '$(CTS_ARGS)' > $@
+
+$(PORT_STAGE_DIR)/cts.inputs.sha256: $(PORT_STAGE_DIR)/cts.args FORCE
+	$(call stamp,flow/settings.tcl flow/port/cts.tcl $(PORT_SDC) $(PORT_STAGE_DIR)/cts.args)
+
+$(PORT_STAGE_DIR)/cts.odb: $(PORT_STAGE_DIR)/cts.inputs.sha256 $(PORT_STAGE_DIR)/place.odb
+	$(call pnr,flow/port/cts.tcl,$(@D)/cts.log)
+	grep -E '^(placed:|Design area|tns|wns|worst slack)|CTS-0901' $(@D)/cts.log
+
+$(PORT_STAGE_DIR)/route.inputs.sha256: FORCE
+	$(call stamp,flow/settings.tcl flow/port/route.tcl $(PORT_SDC) tools/port_post_route.tcl)
+
+$(PORT_STAGE_DIR)/route.odb: $(PORT_STAGE_DIR)/route.inputs.sha256 $(PORT_STAGE_DIR)/cts.odb
+	$(call pnr,flow/port/route.tcl,$(@D)/route.log)
+	grep -E '^(placed:|Design area|tns|wns|worst slack|antenna:)' $(@D)/route.log
+
+$(PORT_STAGE_DIR)/final.inputs.sha256: FORCE
+	$(call stamp,flow/settings.tcl flow/port/final.tcl tools/write_gds.tcl)
+
+$(PORT_STAGE_DIR)/final.def $(PORT_STAGE_DIR)/final.gds $(PORT_STAGE_DIR)/final.v &: $(PORT_STAGE_DIR)/final.inputs.sha256 $(PORT_STAGE_DIR)/route.odb
+	$(call pnr,flow/port/final.tcl,$(@D)/final.log)
+	$(call pnr,tools/write_gds.tcl,$(@D)/gds.log)
+	$(call picture,$(@D)/final.def,$(@D)/final.png)
+
+# tile from the clock tree on; TILE_STAGE_DIR may name a copy of the placed database,
+# and TILE_PORT_VIEWS the folder of the partition's LEF and timing views
+TILE_STAGE_DIR ?= $(LAYOUT)/tile
+TILE_PORT_VIEWS ?= $(LAYOUT)/port
+export TILE_STAGE_DIR TILE_PORT_VIEWS
+
+.PHONY: tile-cts tile-route tile-final
+
+tile-cts: $(TILE_STAGE_DIR)/cts.odb
+tile-route: $(TILE_STAGE_DIR)/route.odb
+tile-final: $(TILE_STAGE_DIR)/final.def
+
+ifneq ($(abspath $(TILE_STAGE_DIR)),$(abspath $(LAYOUT)/tile))
+$(TILE_STAGE_DIR)/place.odb: $(LAYOUT)/tile/place.odb
+	mkdir -p $(@D)
+	cp $< $@
+endif
+
+$(TILE_STAGE_DIR)/cts.inputs.sha256: FORCE
+	$(call stamp,flow/settings.tcl flow/tile/cts.tcl $(TILE_SDC) $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib)
+
+$(TILE_STAGE_DIR)/cts.odb: $(TILE_STAGE_DIR)/cts.inputs.sha256 $(TILE_STAGE_DIR)/place.odb
+	$(call pnr,flow/tile/cts.tcl,$(@D)/cts.log)
+	grep -E '^(trunk:|gate output|Design area|tns|wns|worst slack)' $(@D)/cts.log
+
+TILE_PORT_GDS ?= $(LAYOUT)/port/final.gds
+TILE_POST_ROUTE_TCL := tools/tile_post_route.tcl
+export TILE_PORT_GDS TILE_POST_ROUTE_TCL
+
+$(TILE_STAGE_DIR)/route.inputs.sha256: FORCE
+	$(call stamp,flow/settings.tcl flow/tile/route.tcl $(TILE_SDC) $(TILE_POST_ROUTE_TCL))
+
+$(TILE_STAGE_DIR)/route.odb: $(TILE_STAGE_DIR)/route.inputs.sha256 $(TILE_STAGE_DIR)/cts.odb
+	$(call pnr,flow/tile/route.tcl,$(@D)/route.log)
+	grep -E '^(global route:|Design area|tns|wns|worst slack)' $(@D)/route.log
+	tclsh flow/congestion_map.tcl $(@D)/congestion.map $(@D)/congestion.png
+
+$(TILE_STAGE_DIR)/final.inputs.sha256: FORCE
+	$(call stamp,flow/settings.tcl flow/tile/final.tcl $(TILE_PORT_GDS))
+
+$(TILE_STAGE_DIR)/final.def $(TILE_STAGE_DIR)/final.gds $(TILE_STAGE_DIR)/final.v &: $(TILE_STAGE_DIR)/final.inputs.sha256 $(TILE_STAGE_DIR)/route.odb
+	$(call pnr,flow/tile/final.tcl,$(@D)/final.log)
+	$(call picture,$(@D)/final.def,$(@D)/final.png,$(TILE_PORT_VIEWS)/llr_port.lef)
+
+# trunk and clock gate figures on the routed tile, one corner a session
+TRUNK_CORNERS := ss ff tt
+ENABLE_CORNERS := ss ff
+
+.PHONY: tile-trunk-report tile-enable-report
+
+tile-trunk-report: $(TILE_STAGE_DIR)/final.def
+	status=0; for corner in $(TRUNK_CORNERS); do \
+	  REPORT_CORNER=$$corner REPORT_DEF=$< laypnr -exit scripts/trunk_report.tcl > $(TILE_STAGE_DIR)/trunk_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^trunk delay/,/^\(PASS\|FAIL\)/p' $(TILE_STAGE_DIR)/trunk_$$corner.log; \
+	  grep -q '^\(PASS\|FAIL\)' $(TILE_STAGE_DIR)/trunk_$$corner.log || { tail -n 5 $(TILE_STAGE_DIR)/trunk_$$corner.log; status=1; }; \
+	done; exit $$status
+
+tile-enable-report: $(TILE_STAGE_DIR)/final.def
+	status=0; for corner in $(ENABLE_CORNERS); do \
+	  REPORT_CORNER=$$corner REPORT_DEF=$< laypnr -exit scripts/enable_report.tcl > $(TILE_STAGE_DIR)/enable_$$corner.log 2>&1 || status=1; \
+	  sed -n '/^clock gating checks/,/^\(PASS\|FAIL\)/p' $(TILE_STAGE_DIR)/enable_$$corner.log; \
+	  grep -q '^\(PASS\|FAIL\)' $(TILE_STAGE_DIR)/enable_$$corner.log || { tail -n 5 $(TILE_STAGE_DIR)/enable_$$corner.log; status=1; }; \
+	done; exit $$status
