@@ -139,6 +139,8 @@ module llr_port #(
   logic         tx_input_idle;
   logic [4:0]   transmit_words;
   logic [6:0]   head_blocks;
+  logic [3:0]   check_vl;
+  logic [6:0]   check_blocks;
   logic         credit_ok;
   logic         issue_event;
   logic         issue_valid;
@@ -341,8 +343,8 @@ module llr_port #(
     .rst_n         (core_rst_n),
     .cfg_vl_size   (cfg_vl_size),
     .free_total    (free_total),
-    .check_vl      (head_vl),
-    .check_blocks  (head_blocks),
+    .check_vl      (check_vl),
+    .check_blocks  (check_blocks),
     .check_ok      (credit_ok),
     .issue_event   (issue_event),
     .issue_vl      (head_vl),
@@ -362,25 +364,32 @@ module llr_port #(
   );
 
   llr_port_tx_input u_tx_input (
-    .clk           (core_clk),
-    .rst_n         (core_rst_n),
-    .xbar_tx_data  (xbar_tx_data),
-    .xbar_tx_valid (xbar_tx_valid),
-    .xbar_tx_ready (xbar_tx_ready),
-    .xbar_tx_sop   (xbar_tx_sop),
-    .xbar_tx_eop   (xbar_tx_eop),
-    .xbar_tx_bytes (xbar_tx_bytes),
-    .xbar_tx_vl    (xbar_tx_vl),
-    .allow_new     (port_run & (link_state == llr_pkg::LINK_ACTIVE)),
-    .transmit_words(transmit_words),
-    .head_valid    (head_valid),
-    .head_data     (head_data),
-    .head_sop      (head_sop),
-    .head_eop      (head_eop),
-    .head_bytes    (head_bytes),
-    .head_vl       (head_vl),
-    .head_pop      (head_pop),
-    .idle          (tx_input_idle)
+    .clk             (core_clk),
+    .rst_n           (core_rst_n),
+    .xbar_tx_data    (xbar_tx_data),
+    .xbar_tx_valid   (xbar_tx_valid),
+    .xbar_tx_ready   (xbar_tx_ready),
+    .xbar_tx_sop     (xbar_tx_sop),
+    .xbar_tx_eop     (xbar_tx_eop),
+    .xbar_tx_bytes   (xbar_tx_bytes),
+    .xbar_tx_vl      (xbar_tx_vl),
+    .allow_new       (port_run & (link_state == llr_pkg::LINK_ACTIVE)),
+    .transmit_words  (transmit_words),
+    .check_vl        (check_vl),
+    .check_blocks    (check_blocks),
+    .credit_ok       (credit_ok),
+    .credit_changed  (fc_event | clear_totals),
+    .table_room      (table_room),
+    .store_free      (store_free),
+    .count_table_full(count_table_full),
+    .head_valid      (head_valid),
+    .head_data       (head_data),
+    .head_sop        (head_sop),
+    .head_eop        (head_eop),
+    .head_bytes      (head_bytes),
+    .head_vl         (head_vl),
+    .head_pop        (head_pop),
+    .idle            (tx_input_idle)
   );
 
   llr_port_tx_mux u_tx_mux (
@@ -397,13 +406,9 @@ module llr_port #(
     .head_eop           (head_eop),
     .head_pop           (head_pop),
     .head_blocks        (head_blocks),
-    .credit_ok          (credit_ok),
-    .credit_changed     (fc_event | clear_totals),
     .issue_event        (issue_event),
     .fctbs              (fctbs),
     .fc_limit           (fc_limit),
-    .table_room         (table_room),
-    .store_free         (store_free),
     .alloc_valid        (alloc_valid),
     .alloc_start        (alloc_start),
     .alloc_length       (alloc_length),
@@ -450,7 +455,6 @@ module llr_port #(
     .count_nak_sent     (count_nak_sent),
     .count_ack_sent     (count_ack_sent),
     .count_fc_sent      (count_fc_sent),
-    .count_table_full   (count_table_full),
     .idle               (tx_mux_idle)
   );
 

@@ -1,4 +1,6 @@
-module llr_port_tx_input (
+module llr_port_tx_input
+  import llr_pkg::*;
+(
   input  logic         clk,
   input  logic         rst_n,
 
@@ -10,8 +12,16 @@ module llr_port_tx_input (
   input  logic [4:0]   xbar_tx_bytes,
   input  logic [3:0]   xbar_tx_vl,
 
+  // check of a waiting first word
   input  logic         allow_new,
   input  logic [4:0]   transmit_words,
+  output logic [3:0]   check_vl,
+  output logic [6:0]   check_blocks,
+  input  logic         credit_ok,
+  input  logic         credit_changed,
+  input  logic         table_room,
+  input  logic [10:0]  store_free,
+  output logic         count_table_full,
 
   output logic         head_valid,
   output logic [255:0] head_data,
@@ -27,7 +37,9 @@ module llr_port_tx_input (
   localparam int ENTRY_BITS = 267;
 
   // port registers
+  logic                  pin_presented;
   logic                  pin_valid;
+  logic                  pin_waiting;
   logic [ENTRY_BITS-1:0] pin_entry;
   logic                  in_packet;
 
@@ -37,11 +49,16 @@ module llr_port_tx_input (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      pin_presented <= 1'b0;
       pin_valid <= 1'b0;
     end else begin
+      pin_presented <= xbar_tx_valid;
       pin_valid <= xbar_tx_valid & xbar_tx_ready;
     end
   end
+
+  // a word held at the pins, now also in the port register
+  assign pin_waiting = pin_presented & ~pin_valid;
 
   // Three buffer entries and the head register. Every word is written to the
   // buffer, so its write enable does not wait for the issue decision. A word
@@ -118,8 +135,10 @@ module llr_port_tx_input (
   // ready leaves room for the word in the port register and one more
   logic [2:0] stored_next;
   logic       in_packet_next;
+  logic       space;
 
   assign stored_next = {2'b0, head_valid & ~head_pop} + {1'b0, buffer_count} + {2'b0, buffer_push};
+  assign space = stored_next <= 3'd2;
 
   always_comb begin
     in_packet_next = in_packet;
@@ -134,60 +153,89 @@ module llr_port_tx_input (
   // (9.5 words at 1.28 ns) and the two words by which the core-side count lags.
   localparam int PACE_WORDS = 11;
 
-  logic [2:0] sops_waiting;
   logic [5:0] queued;
   logic       pace;
-  logic       pins_checked;
-  logic       space;
-  logic       ready_body;
-  logic       ready_body_after_sop;
-  logic       ready_next_sop;
-  logic       ready_idle;
-  logic       take;
 
   assign queued = {1'b0, transmit_words} + {4'd0, buffer_count} + {5'd0, head_valid} + {5'd0, pin_valid};
-  assign space = stored_next <= 3'd2;
-
-  // outside ACTIVE only a packet whose sop has been issued goes on
-  assign pins_checked = (sops_waiting == 3'd0) & ~(pin_valid & pin_entry[10]);
-
-  assign ready_body = space & (allow_new | (pins_checked & in_packet_next));
-  assign ready_body_after_sop = space & allow_new;
-  assign ready_next_sop = space & allow_new & pace;
-  assign ready_idle = space & ((in_packet_next & (allow_new | pins_checked)) | (allow_new & pace));
-  assign take = xbar_tx_valid & xbar_tx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sops_waiting <= 3'd0;
       pace <= 1'b0;
     end else begin
-      sops_waiting <= sops_waiting + {2'd0, pin_valid & pin_entry[10]} - {2'd0, head_pop & head_sop};
       pace <= queued < 6'(PACE_WORDS);
     end
   end
 
-  // the word now at the pins picks a precomputed case, two mux levels
+  // The check reads the table, store and credit state, so it waits until the
+  // last transferred sop has been issued and two more cycles, in which the
+  // store space and the credit totals catch up with the issue.
+  logic       issue_pending;
+  logic [1:0] settle_count;
+  logic       settled;
+
+  assign settled = ~issue_pending & (settle_count == 2'd0);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      in_packet <= 1'b0;
-      xbar_tx_ready <= 1'b0;
+      issue_pending <= 1'b0;
+      settle_count <= 2'd0;
     end else begin
-      in_packet <= in_packet_next;
-      if (!take) begin
-        xbar_tx_ready <= ready_idle;
-      end else if (!xbar_tx_eop) begin
-        xbar_tx_ready <= xbar_tx_sop ? ready_body_after_sop : ready_body;
-      end else begin
-        xbar_tx_ready <= ready_next_sop;
+      if (head_pop && head_sop) begin
+        issue_pending <= 1'b0;
+      end else if (pin_valid && pin_entry[10]) begin
+        issue_pending <= 1'b1;
+      end
+      if ((head_pop && head_sop) || credit_changed) begin
+        settle_count <= 2'd2;
+      end else if (settle_count != 2'd0) begin
+        settle_count <= settle_count - 2'd1;
       end
     end
   end
 
-  // words of a packet not yet issued may stay here while the port is down
-  logic input_clear;
+  // check of the sop held at the pins, from the port register
+  logic [7:0] check_length;
+  logic       sop_waiting;
+  logic       store_room;
+  logic       check_pass;
+  logic       ready_idle;
 
-  assign input_clear = head_valid ? head_sop : (buffer_empty & ~pin_valid);
-  assign idle = input_clear & ~(in_packet & pins_checked);
+  assign check_length = pin_entry[11+LENGTH_MSB:11+LENGTH_LSB];
+  assign check_vl = pin_entry[3:0];
+  assign check_blocks = packet_blocks(check_length);
+  assign sop_waiting = pin_waiting & pin_entry[10] & ~in_packet_next;
+  assign store_room = table_room & (store_free >= {3'd0, check_length});
+  assign check_pass = allow_new & settled & pace & space & credit_ok & store_room;
+
+  // a word held outside a packet is the rest of a cut packet and is dropped
+  always_comb begin
+    if (in_packet_next) begin
+      ready_idle = space;
+    end else if (pin_waiting) begin
+      ready_idle = pin_entry[10] ? check_pass : space;
+    end else begin
+      ready_idle = 1'b0;
+    end
+  end
+
+  // the word now at the pins picks between two precomputed values
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      in_packet <= 1'b0;
+      xbar_tx_ready <= 1'b0;
+      count_table_full <= 1'b0;
+    end else begin
+      in_packet <= in_packet_next;
+      if (xbar_tx_valid && xbar_tx_ready) begin
+        xbar_tx_ready <= ~xbar_tx_eop & space;
+      end else begin
+        xbar_tx_ready <= ready_idle;
+      end
+      count_table_full <= sop_waiting & allow_new & settled & pace & space & credit_ok & ~store_room;
+    end
+  end
+
+  // a sop may still be taken in the first cycle of a drain
+  assign idle = ~xbar_tx_ready & ~head_valid & buffer_empty & ~pin_valid & ~in_packet;
 
 endmodule

@@ -19,15 +19,11 @@ module llr_port_tx_mux
 
   // credit unit
   output logic [6:0]        head_blocks,
-  input  logic              credit_ok,
-  input  logic              credit_changed,
   output logic              issue_event,
   input  logic [7:0][11:0]  fctbs,
   input  logic [7:0][11:0]  fc_limit,
 
   // replay sequencer
-  input  logic              table_room,
-  input  logic [10:0]       store_free,
   output logic              alloc_valid,
   output logic [9:0]        alloc_start,
   output logic [7:0]        alloc_length,
@@ -86,7 +82,6 @@ module llr_port_tx_mux
   output logic              count_nak_sent,
   output logic              count_ack_sent,
   output logic              count_fc_sent,
-  output logic              count_table_full,
   output logic              idle
 );
 
@@ -137,30 +132,10 @@ module llr_port_tx_mux
     end
   end
 
-  // packet check of the head, one cycle ahead of the issue
   logic [10:0] store_size;
-  logic [1:0]  hold_count;
-  logic        check_ready;
-  logic        space_room;
 
   assign head_blocks = packet_blocks(head_length);
   assign store_size = {cfg_store_rows, 2'b00};
-  assign space_room = table_room & (store_free >= {3'd0, head_length});
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      check_ready <= 1'b0;
-      hold_count <= 2'd0;
-    end else begin
-      check_ready <= head_valid & head_sop & ~head_pop & credit_ok & space_room & (hold_count == 2'd0) & ~credit_changed;
-      // store space trails an allocation by two cycles
-      if ((head_pop && head_sop) || credit_changed) begin
-        hold_count <= 2'd2;
-      end else if (hold_count != 2'd0) begin
-        hold_count <= hold_count - 2'd1;
-      end
-    end
-  end
 
   // arbitration at packet boundaries
   logic in_new_packet;
@@ -216,9 +191,11 @@ module llr_port_tx_mux
   assign pick_replay = boundary & active & ~flushing & replay_ready & ~want_init_ack & ~want_init & ~want_nak & ~stamp_store_pending;
   assign pick_fc = control_ok & want_fc & ~want_init_ack & ~want_init & ~want_nak & ~replay_want;
   assign pick_ack = control_ok & want_ack & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc;
-  // a packet not yet checked when the link leaves ACTIVE waits for the next one
-  assign pick_new = boundary & stamp_clear & space_ok & head_valid & head_sop & check_ready
-                  & active & ~flushing & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~want_ack;
+  // A packet checked at the pins is issued whatever the credit and store
+  // state by now. One caught by a drain goes into the store and the table
+  // only, and one caught by INIT waits for ACTIVE.
+  assign pick_new = boundary & stamp_clear & head_valid & head_sop
+                  & (draining | (active & ~flushing & space_ok & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~want_ack));
   assign continue_new = in_new_packet & head_valid & (space_ok | draining);
 
   assign replay_go = pick_replay;
@@ -391,16 +368,15 @@ module llr_port_tx_mux
       count_nak_sent <= 1'b0;
       count_ack_sent <= 1'b0;
       count_fc_sent <= 1'b0;
-      count_table_full <= 1'b0;
     end else begin
       count_tx_packet <= header_sent;
       count_nak_sent <= pick_nak;
       count_ack_sent <= pick_ack;
       count_fc_sent <= pick_fc;
-      count_table_full <= active & boundary & ~replay_want & space_ok & head_valid & head_sop & credit_ok & ~space_room;
     end
   end
 
-  assign idle = ~in_new_packet & (inflight == 4'd0) & (reads_inflight == 4'd0) & ~stamp_store_pending & (fifo_count == 4'd0);
+  // a word leaving the stamp for the store is not yet seen by the store's idle
+  assign idle = ~in_new_packet & (inflight == 4'd0) & (reads_inflight == 4'd0) & ~stamp_store_pending & ~stamp_valid & (fifo_count == 4'd0);
 
 endmodule
