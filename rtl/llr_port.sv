@@ -373,7 +373,7 @@ module llr_port #(
     .xbar_tx_eop     (xbar_tx_eop),
     .xbar_tx_bytes   (xbar_tx_bytes),
     .xbar_tx_vl      (xbar_tx_vl),
-    .allow_new       (port_run & (link_state == llr_pkg::LINK_ACTIVE)),
+    .allow_new       (port_run & (link_state == llr_pkg::LINK_ACTIVE) & ~replay_active),
     .transmit_words  (transmit_words),
     .check_vl        (check_vl),
     .check_blocks    (check_blocks),

@@ -144,13 +144,14 @@ module llr_port_replay
   logic       replayed_already;
   logic [5:0] cursor_after;
   logic [5:0] cursor_free;
+  logic       reading_freed;
   logic       timer_expired;
   logic [15:0] timer;
 
   assign packet_end = read_accept & (read_remaining == 8'd1);
   assign first_issued = replay_in_packet & (~read_first | read_accept);
   assign replayed_already = (cursor > replay_distance[5:0]) | ((cursor == replay_distance[5:0]) & first_issued);
-  assign cursor_after = cursor + {5'd0, packet_end};
+  assign cursor_after = cursor + {5'd0, packet_end & ~reading_freed};
   assign cursor_free = (cursor_after > freed) ? cursor_after - freed : 6'd0;
   assign timer_expired = timer == {cfg_replay_timeout, 4'h0} - 16'd1;
 
@@ -214,6 +215,16 @@ module llr_port_replay
           end
         end
       end
+    end
+  end
+
+  // An ack can free the packet being read. The cursor then already points at
+  // the new oldest entry, so the end of that read must not move it again.
+  always_ff @(posedge clk) begin
+    if (!rst_n || discard_event || !active || packet_end) begin
+      reading_freed <= 1'b0;
+    end else if (replay_in_packet && free && cursor < freed) begin
+      reading_freed <= 1'b1;
     end
   end
 

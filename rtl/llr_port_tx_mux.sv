@@ -157,6 +157,7 @@ module llr_port_tx_mux
   logic pick_ack;
   logic pick_new;
   logic continue_new;
+  logic head_first;
 
   // words already on their way when a drain starts are dropped, and nothing
   // is sent until they are gone, so none of them follows a later INIT
@@ -173,6 +174,7 @@ module llr_port_tx_mux
   end
 
   assign boundary = ~in_new_packet & ~replay_in_packet;
+  assign head_first = head_valid & head_sop;
   assign stamp_clear = (reads_inflight == 4'd0) & ~replay_in_packet;
   assign control_ok = boundary & stamp_clear & space_ok & ~flushing;
 
@@ -188,14 +190,18 @@ module llr_port_tx_mux
   assign pick_init = control_ok & want_init;
   assign pick_init_ack = control_ok & want_init_ack & ~want_init;
   assign pick_nak = control_ok & want_nak & ~want_init_ack & ~want_init;
-  assign pick_replay = boundary & active & ~flushing & replay_ready & ~want_init_ack & ~want_init & ~want_nak & ~stamp_store_pending;
-  assign pick_fc = control_ok & want_fc & ~want_init_ack & ~want_init & ~want_nak & ~replay_want;
-  assign pick_ack = control_ok & want_ack & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc;
+  // A packet already taken at the pins goes ahead of a replay, FC and ACK
+  // words, because its rest is on the way and must not stall at the pins.
+  // FC and ACK wait for the end of a replay, so they must not hold it back.
+  assign pick_replay = boundary & active & ~flushing & replay_ready & ~want_init_ack & ~want_init & ~want_nak & ~stamp_store_pending
+                     & ~head_first;
+  assign pick_fc = control_ok & want_fc & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~head_first;
+  assign pick_ack = control_ok & want_ack & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~head_first;
   // A packet checked at the pins is issued whatever the credit and store
   // state by now. One caught by a drain goes into the store and the table
   // only, and one caught by INIT waits for ACTIVE.
   assign pick_new = boundary & stamp_clear & head_valid & head_sop
-                  & (draining | (active & ~flushing & space_ok & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~want_ack));
+                  & (draining | (active & ~flushing & space_ok & ~want_init_ack & ~want_init & ~want_nak));
   assign continue_new = in_new_packet & head_valid & (space_ok | draining);
 
   assign replay_go = pick_replay;

@@ -66,8 +66,12 @@ module llr_tile_port_config #(
           ack_interval <= wdata[23:16];
         end
         default: begin
-          vl_size[24*offset[1:0] +: 12] <= wdata[11:0];
-          vl_size[24*offset[1:0] + 12 +: 12] <= wdata[27:16];
+          for (int pair = 0; pair < 4; pair++) begin
+            if (offset[1:0] == 2'(pair)) begin
+              vl_size[24*pair +: 12] <= wdata[11:0];
+              vl_size[24*pair + 12 +: 12] <= wdata[27:16];
+            end
+          end
         end
       endcase
     end
@@ -92,8 +96,12 @@ module llr_tile_port_config #(
         rdata[23:16] = ack_interval;
       end
       default: begin
-        rdata[11:0] = vl_size[24*offset[1:0] +: 12];
-        rdata[27:16] = vl_size[24*offset[1:0] + 12 +: 12];
+        for (int pair = 0; pair < 4; pair++) begin
+          if (offset[1:0] == 2'(pair)) begin
+            rdata[11:0] = vl_size[24*pair +: 12];
+            rdata[27:16] = vl_size[24*pair + 12 +: 12];
+          end
+        end
       end
     endcase
   end
