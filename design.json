@@ -120,7 +120,8 @@
       "+test=link_down",
       "+test=registers",
       "+test=gating_link",
-      "+test=gating_software"
+      "+test=gating_software",
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

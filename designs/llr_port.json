@@ -80,7 +80,8 @@
       "+test=link_down",
       "+test=registers",
       "+test=gating_link",
-      "+test=gating_software"
+      "+test=gating_software",
+      "+test=model_cases"
     ],
     "instance": "dut.u_port0"
   },

@@ -15,6 +15,16 @@ package llr_bench;
     int out_drop_control;
     int in_corrupted;
     int out_corrupted;
+
+    // directed faults, each count taking the next matching words
+    int in_corrupt_init;
+    int in_drop_init_ack;
+    int in_drop_ack_words;
+    logic [11:0] in_drop_seq;
+    int in_drop_seq_count;
+    bit fc_after_drop;
+    int out_corrupt_init;
+    int out_drop_ack_words;
     int rng = 99;
 
     function bit chance(int percent);
@@ -30,6 +40,13 @@ package llr_bench;
   llr_packet core_sent[4][$];
   int core_loss_below[4];
 
+  // packets the tile may have discarded at a resync, counted where skipped
+  bit tx_skip_allowed[4];
+  int tx_skipped[4];
+
+  // words placed on the line toward the tile by a test
+  word_t injected[4][$];
+
   // switch-core sink state
   int sink_good[4];
   int sink_good_words[4];
@@ -39,8 +56,10 @@ package llr_bench;
   int vl_size[4][8];
   int sink_hold_cycles[4];
   int sink_stall_percent[4];
+  int sink_long_stall_percent[4];
   int sink_last_id[4];
   int sink_open_words[4];
+  int sink_blocks[4][8];
 
   // switch-core source settings
   bit source_enable[4];
@@ -49,8 +68,10 @@ package llr_bench;
   int source_vl_mask[4];
   bit source_vl15[4];
   int source_gap_percent[4];
+  bit source_high_vl[4];
   int source_packets[4];
   int source_words_accepted[4];
+  bit source_busy[4];
 
   // tile transmit as seen by the far end
   int tx_data_words[4];
@@ -61,6 +82,8 @@ package llr_bench;
   int tx_blocks[4][8];
   int tx_first_kind[4];
   bit watch_first[4];
+  int tx_init_words[4];
+  real tx_init_ns[4][$];
 
   // replay latency, one entry per placed nak
   bit sweep_enable[4];
@@ -70,9 +93,17 @@ package llr_bench;
   int replay_position[4][$];
   int replay_phase[4][$];
 
+  // naks placed during a replay: 1 for the packet being sent, 2 for one ahead
+  bit replay_case_enable[4];
+  int replay_case_done[4];
+  int replay_case_phases[4][2][4];
+
   // A reset pin passes two synchronizer stages and the register that clears
   // the output. A gated port needs one more cycle for its clock to open.
   localparam int RESET_SETTLE_CYCLES = 4;
+
+  // longest wait inside a packet at xbar_tx, far above a full transmit path
+  localparam int MID_PACKET_STALL_CYCLES = 500;
 
   // One-way line delay of 119 pcs cycles (143.4 ns). With the far end's wait
   // of up to one packet for an outgoing header, an acknowledge reaches the

@@ -57,6 +57,25 @@ module llr_link_partner #(
   logic [11:0] eop_seq[$];
   real eop_ns[$];
 
+  // naks placed during a replay
+  localparam int CASE_IDLE = 0;
+  localparam int CASE_NAKED = 1;
+  localparam int CASE_REPLAYING = 2;
+  localparam int CASE_RECORDING = 3;
+
+  real core_period_ns = 0.941;
+  int case_state;
+  int case_kind;
+  int case_phase;
+  logic [11:0] case_first;
+  logic [11:0] case_nak;
+  logic [11:0] case_highest;
+  real case_nak_ns;
+  real case_hold_ns;
+  logic [11:0] case_seqs[$];
+  real case_sop_ns[$];
+  real case_prev_ns[$];
+
   function automatic bit faulted_out(ref word_t data, input bit sop, input bit eop);
     line_faults f = faults[PORT];
     if (sop) begin
@@ -68,6 +87,12 @@ module llr_link_partner #(
           data[100] = ~data[100];
           f.out_corrupted++;
         end
+      end else if (word_type(data) == TYPE_INIT && f.out_corrupt_init > 0) begin
+        f.out_corrupt_init--;
+        data[100] = ~data[100];
+      end else if (word_type(data) == TYPE_ACK && f.out_drop_ack_words > 0) begin
+        f.out_drop_ack_words--;
+        return 1'b1;
       end else if (f.chance(f.out_drop_control)) begin
         return 1'b1;
       end
@@ -83,7 +108,14 @@ module llr_link_partner #(
       in_corrupting = 1'b0;
       case (kind)
         TYPE_DATA: begin
-          if (f.chance(f.in_drop_data)) begin
+          if (f.in_drop_seq_count > 0 && word_seq(data) == f.in_drop_seq) begin
+            f.in_drop_seq_count--;
+            in_dropping = 1'b1;
+            if (f.fc_after_drop) begin
+              f.fc_after_drop = 1'b0;
+              partner[PORT].fc_due = 1'b1;
+            end
+          end else if (f.chance(f.in_drop_data)) begin
             in_dropping = 1'b1;
           end else if (f.chance(f.in_corrupt_header)) begin
             data[230] = ~data[230];
@@ -91,9 +123,32 @@ module llr_link_partner #(
           end else if (f.chance(f.in_corrupt_data)) begin
             in_corrupting = 1'b1;
             f.in_corrupted++;
+            if (f.fc_after_drop && f.in_drop_seq_count == 0) begin
+              f.in_drop_seq = word_seq(data);
+              f.in_drop_seq_count = 1;
+            end
           end
         end
-        TYPE_ACK: in_dropping = f.chance(f.in_drop_ack);
+        TYPE_ACK: begin
+          if (f.in_drop_ack_words > 0) begin
+            f.in_drop_ack_words--;
+            in_dropping = 1'b1;
+          end else begin
+            in_dropping = f.chance(f.in_drop_ack);
+          end
+        end
+        TYPE_INIT: begin
+          if (f.in_corrupt_init > 0) begin
+            f.in_corrupt_init--;
+            data[100] = ~data[100];
+          end
+        end
+        TYPE_INIT_ACK: begin
+          if (f.in_drop_init_ack > 0) begin
+            f.in_drop_init_ack--;
+            in_dropping = 1'b1;
+          end
+        end
         TYPE_NAK: in_dropping = f.chance(f.in_drop_nak);
         TYPE_FC:  in_dropping = f.chance(f.in_drop_fc);
         default:  in_dropping = 1'b0;
@@ -105,8 +160,20 @@ module llr_link_partner #(
     return in_dropping;
   endfunction
 
+  function automatic bit same_words(word_t a[$], word_t b[$]);
+    if (a.size() != b.size()) return 1'b0;
+    foreach (a[i]) begin
+      if (a[i] !== b[i]) return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // tile transmit as seen at the pcs
   int tx_kind;
+
+  // every replayed copy must equal the first transmission word for word
+  word_t tx_words[$];
+  word_t first_copy[logic [11:0]][$];
 
   task automatic observe_tx(word_t data, bit sop, bit eop);
     real now = $realtime;
@@ -123,6 +190,15 @@ module llr_link_partner #(
       if (tx_kind == TYPE_FC) begin
         tx_fc_words[PORT]++;
       end
+      if (tx_kind == TYPE_INIT) begin
+        tx_init_words[PORT]++;
+        tx_init_ns[PORT].push_back(now);
+
+        // a tile that lost its state numbers new packets from our expected
+        if (!word_flag(data)) begin
+          first_copy.delete();
+        end
+      end
       if (tx_kind == TYPE_DATA) begin
         tx_cur_seq = word_seq(data);
         tx_cur_new = tx_packets_seen == 0 || seq_before(tx_highest_seq, tx_cur_seq);
@@ -130,6 +206,23 @@ module llr_link_partner #(
           tx_highest_seq = tx_cur_seq;
         end
         tx_packets_seen++;
+        if (case_state == CASE_RECORDING) begin
+          if (tx_cur_new) begin
+            judge_replay_case();
+          end else begin
+            case_seqs.push_back(tx_cur_seq);
+            case_sop_ns.push_back(now);
+            case_prev_ns.push_back(last_tx_word_ns);
+          end
+        end else if (case_state == CASE_NAKED && !tx_cur_new) begin
+          case_state = CASE_REPLAYING;
+        end else if (case_state == CASE_REPLAYING && tx_cur_new) begin
+          case_state = CASE_IDLE;
+        end else if (case_state == CASE_NAKED && tx_cur_new && now - case_nak_ns > 1000.0) begin
+          fail($sformatf("port %0d no replay within 1000 ns of a nak for %0d", PORT, case_first));
+          case_state = CASE_IDLE;
+          case_hold_ns = now + 600.0;
+        end
       end
       if (tx_kind == TYPE_DATA && nak_pending_check && word_seq(data) == nak_seq) begin
         nak_pending_check = 1'b0;
@@ -147,6 +240,17 @@ module llr_link_partner #(
     end
     if (tx_kind == TYPE_DATA) begin
       tx_data_words[PORT]++;
+      if (sop) begin
+        tx_words.delete();
+      end
+      tx_words.push_back(data);
+      if (eop && tx_cur_new) begin
+        first_copy[tx_cur_seq] = tx_words;
+      end else if (eop && first_copy.exists(tx_cur_seq)) begin
+        if (!same_words(first_copy[tx_cur_seq], tx_words)) begin
+          fail($sformatf("port %0d replayed packet %0d differs from its first transmission", PORT, tx_cur_seq));
+        end
+      end
       if (eop && tx_cur_new) begin
         eop_seq.push_back(tx_cur_seq);
         eop_ns.push_back(now);
@@ -168,7 +272,11 @@ module llr_link_partner #(
     end
     while (core_sent[PORT].size() > 0 && core_sent[PORT][0].id < id) begin
       if (core_sent[PORT][0].id >= core_loss_below[PORT]) begin
-        fail($sformatf("port %0d tx lost packet %0d (next received %0d)", PORT, core_sent[PORT][0].id, id));
+        if (tx_skip_allowed[PORT]) begin
+          tx_skipped[PORT]++;
+        end else begin
+          fail($sformatf("port %0d tx lost packet %0d (next received %0d)", PORT, core_sent[PORT][0].id, id));
+        end
       end
       void'(core_sent[PORT].pop_front());
     end
@@ -211,6 +319,66 @@ module llr_link_partner #(
     end
   endfunction
 
+  // A nak for the packet leaving now must restart the replay from it after at
+  // most the two packets read ahead of it. A nak for a packet four ahead must
+  // merge, so each packet from it on goes out exactly once more.
+  function automatic void judge_replay_case();
+    int at = -1;
+    real allowance = 4.0 * 1.2047 + 10.0 * core_period_ns;
+    real bound = 12.0 * core_period_ns + 3.0 * 1.2047;
+    real margin;
+    logic [11:0] next;
+    string kind = case_kind == 1 ? "restart" : "merge";
+    case_state = CASE_IDLE;
+    case_hold_ns = $realtime + 600.0;
+    replay_case_done[PORT]++;
+    replay_case_phases[PORT][case_kind - 1][case_phase]++;
+    foreach (case_seqs[i]) begin
+      if (at < 0 && case_seqs[i] == case_nak) begin
+        at = i;
+      end
+    end
+    if (at < 0) begin
+      fail($sformatf("port %0d %s case: nak for %0d during a replay, packet not sent again", PORT, kind, case_nak));
+      return;
+    end
+    for (int i = 0; i < at; i++) begin
+      if (case_kind == 1 && !(case_seqs[i] - case_nak inside {12'd1, 12'd2})) begin
+        fail($sformatf("port %0d restart case: packet %0d sent between the nak for %0d and its restart", PORT,
+                       case_seqs[i], case_nak));
+      end
+      if (i > 0 && !seq_before(case_seqs[i - 1], case_seqs[i])) begin
+        fail($sformatf("port %0d %s case: replay went back from %0d to %0d", PORT, kind, case_seqs[i - 1],
+                       case_seqs[i]));
+      end
+    end
+    next = case_nak;
+    for (int i = at; i < case_seqs.size(); i++) begin
+      if (case_seqs[i] != next) begin
+        fail($sformatf("port %0d %s case: after the nak for %0d the replay sent %0d where %0d was due", PORT, kind,
+                       case_nak, case_seqs[i], next));
+        return;
+      end
+      next++;
+    end
+    if (next != tx_cur_seq) begin
+      fail($sformatf("port %0d %s case: replay after the nak for %0d ended at %0d, newest packet %0d", PORT, kind,
+                     case_nak, next - 12'd1, tx_cur_seq - 12'd1));
+    end
+    if (case_kind == 1) begin
+      margin = case_sop_ns[at] - (case_nak_ns + allowance);
+      if (case_sop_ns[at] - case_prev_ns[at] < margin) margin = case_sop_ns[at] - case_prev_ns[at];
+      if (margin > bound) begin
+        fail($sformatf("port %0d restart case: replay of %0d began %0.2f ns after the nak, %0.2f ns after the previous word, bound %0.2f ns",
+                       PORT, case_nak, case_sop_ns[at] - case_nak_ns, case_sop_ns[at] - case_prev_ns[at], bound));
+      end
+    end
+  endfunction
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", core_period_ns));
+  end
+
   initial begin
     tx_ready = 1'b0;
     rx_valid = 1'b0;
@@ -242,6 +410,9 @@ module llr_link_partner #(
       end
       link_seen = 1'b0;
     end else begin
+      if (!link_seen && ep.full_init && !ep.resetting) begin
+        ep.start_episode();
+      end
       link_seen = 1'b1;
     end
 
@@ -279,7 +450,38 @@ module llr_link_partner #(
     end
 
     // words arriving at the tile
-    if (sweep_enable[PORT] && sweep_target[PORT] < 32 && !nak_pending_check && $realtime >= sweep_hold_ns
+    if (replay_case_enable[PORT] && case_state == CASE_IDLE && replay_case_done[PORT] < 8 && $realtime >= case_hold_ns
+        && tx_packets_seen > 20 && tx_kind == TYPE_DATA && tx_cur_new && tx_word_index == 2 && eop_seq.size() >= 10
+        && !in_open && !nak_pending_check) begin
+      case_first = eop_seq[eop_seq.size() - 10];
+      case_highest = tx_highest_seq;
+      case_kind = replay_case_done[PORT] < 4 ? 1 : 2;
+      case_phase = replay_case_done[PORT] % 4;
+      case_nak_ns = $realtime;
+      case_state = CASE_NAKED;
+      rx_valid <= 1'b1;
+      rx_data <= seal_control(control_word(TYPE_NAK, 12'd0, case_first, 1'b0));
+      rx_sop <= 1'b1;
+      rx_eop <= 1'b1;
+    end else if (case_state == CASE_REPLAYING && tx_kind == TYPE_DATA && !tx_cur_new && tx_word_index <= 5
+                 && int'((core_cycles + PORT) % 4) == case_phase && !in_open
+                 && tx_cur_seq != case_first && int'(12'(case_highest - tx_cur_seq)) >= 5) begin
+      case_nak = case_kind == 1 ? tx_cur_seq : tx_cur_seq + 12'd4;
+      case_nak_ns = $realtime;
+      case_seqs.delete();
+      case_sop_ns.delete();
+      case_prev_ns.delete();
+      case_state = CASE_RECORDING;
+      rx_valid <= 1'b1;
+      rx_data <= seal_control(control_word(TYPE_NAK, 12'd0, case_nak, 1'b0));
+      rx_sop <= 1'b1;
+      rx_eop <= 1'b1;
+    end else if (injected[PORT].size() > 0 && !in_open) begin
+      rx_valid <= 1'b1;
+      rx_data <= injected[PORT].pop_front();
+      rx_sop <= 1'b1;
+      rx_eop <= 1'b1;
+    end else if (sweep_enable[PORT] && sweep_target[PORT] < 32 && !nak_pending_check && $realtime >= sweep_hold_ns
         && tx_packets_seen > 4 && tx_kind == TYPE_DATA && tx_cur_new
         && tx_word_index == sweep_target[PORT] / 4 && int'((core_cycles + PORT) % 4) == sweep_target[PORT] % 4
         && !in_open && !(in_line.size() > 0 && in_line[0].due <= cycle)) begin

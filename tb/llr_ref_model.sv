@@ -224,9 +224,12 @@ package llr_ref;
 
   // One end of a link, following the protocol rules word by word. The bench
   // uses it as the far end of each port. The caller moves words on the line,
-  // owns the time base (ns) and supplies the data to send. It answers INIT
-  // but never starts an exchange, like a far end whose own link never
-  // dropped, and it starts with its state kept at tx_next 700, expected 1000.
+  // owns the time base (ns) and supplies the data to send. By default it
+  // answers INIT at once and never starts an exchange, like a far end whose
+  // own link never dropped. With full_init set it keeps INIT episodes as the
+  // tile does, starts one at link up and after its own core reset, and
+  // completes only when its own INIT is acknowledged. It starts with its
+  // state kept at tx_next 700, expected 1000.
   class llr_endpoint;
 
     // settings
@@ -248,6 +251,25 @@ package llr_ref;
     // link
     bit active;
     bit kept = 1'b1;
+
+    // INIT episodes
+    bit full_init;
+    bit episode;
+    bit own_init_sent;
+    bit own_init_acked;
+    bit peer_known;
+    bit peer_kept;
+    logic [11:0] peer_tx;
+    logic [11:0] peer_rx;
+    bit init_due;
+    real init_next_ns;
+    real init_period_ns = 963.6;
+    bit resetting;
+    real quiet_until_ns;
+    int inits_sent;
+    int init_acks_sent;
+    int stale_init_acks;
+    int lost_at_reset;
 
     // transmit
     logic [11:0] tx_next = 12'd700;
@@ -339,6 +361,118 @@ package llr_ref;
       fc_due = 1'b0;
       ack_due = 1'b0;
       nak_outstanding = 1'b0;
+      episode = 1'b0;
+      init_due = 1'b0;
+    endfunction
+
+    function void start_episode();
+      active = 1'b0;
+      episode = 1'b1;
+      own_init_sent = 1'b0;
+      own_init_acked = 1'b0;
+      peer_known = 1'b0;
+      peer_kept = 1'b1;
+      init_due = 1'b1;
+      replay_index = -1;
+      replay_request = 1'b0;
+      nak_due = 1'b0;
+      fc_due = 1'b0;
+      ack_due = 1'b0;
+      nak_outstanding = 1'b0;
+    endfunction
+
+    function void clear_credit();
+      for (int v = 0; v < 8; v++) begin
+        fctbs[v] = 0;
+        abr[v] = 0;
+        fccl_tx[v] = 0;
+      end
+    endfunction
+
+    // Own core reset: table, sequence numbers, credit and the switch core's
+    // buffers are lost. Words arriving during the hold-off are dropped.
+    function void core_reset(real holdoff_ns);
+      foreach (unacked[i]) begin
+        discarded_ids.push_back(unacked[i].id);
+      end
+      lost_at_reset = unacked.size();
+      unacked.delete();
+      link_down();
+      clear_credit();
+      for (int v = 0; v < 8; v++) begin
+        occupied[v] = 0;
+      end
+      free_at_ns.delete();
+      free_vl.delete();
+      free_blocks.delete();
+      kept = 1'b0;
+      resetting = 1'b1;
+      quiet_until_ns = $realtime + holdoff_ns;
+    endfunction
+
+    function void discard_unacked();
+      foreach (unacked[i]) begin
+        discarded_ids.push_back(unacked[i].id);
+      end
+      unacked.delete();
+      replay_index = -1;
+      replay_request = 1'b0;
+      clear_credit();
+    endfunction
+
+    function void record_peer(word_t w);
+      peer_tx = word_seq(w);
+      peer_rx = word_ack(w);
+      peer_known = 1'b1;
+      peer_kept = peer_kept & word_flag(w);
+      if (!word_flag(w) && kept) begin
+        discard_unacked();
+      end
+    endfunction
+
+    function void try_complete();
+      if (!(episode && own_init_acked && peer_known)) begin
+        return;
+      end
+      if (kept && peer_kept) begin
+        free_through(peer_rx - 12'd1);
+        replay_index = -1;
+        replay_request = 1'b0;
+        if (unacked.size() > 0) begin
+          request_replay(unacked[0].seq);
+        end
+      end else if (!kept) begin
+        tx_next = peer_rx;
+        expected = peer_tx;
+        clear_credit();
+      end
+      kept = 1'b1;
+      active = 1'b1;
+      episode = 1'b0;
+      fc_since_resync = 0;
+      nak_outstanding = 1'b0;
+      nak_due = 1'b0;
+      ack_due = 1'b0;
+      fc_due = 1'b1;
+      fc_next_ns = $realtime + fc_period_ns;
+      last_progress_ns = $realtime;
+    endfunction
+
+    function void init_word(word_t w, int kind);
+      if (kind == TYPE_INIT) begin
+        if (!episode) begin
+          start_episode();
+        end
+        record_peer(w);
+        init_ack_due = 1'b1;
+        try_complete();
+      end else if (episode && own_init_sent) begin
+        record_peer(w);
+        own_init_acked = 1'b1;
+        try_complete();
+      end else begin
+        stale_init_acks++;
+      end
     endfunction
 
     // cumulative ack, ignored outside the window of unacked packets
@@ -491,7 +625,7 @@ package llr_ref;
         end else if (seq_before(word_seq(first), expected)) begin
           duplicates++;
           // a duplicate means our ack was lost, so the far end acks again
-          if (ack_duplicates && !ack_due) begin
+          if (ack_duplicates) begin
             ack_due = 1'b1;
             ack_deadline_ns = $realtime;
           end
@@ -508,7 +642,9 @@ package llr_ref;
 
       case (kind)
         TYPE_INIT, TYPE_INIT_ACK: begin
-          if (kind == TYPE_INIT) begin
+          if (full_init) begin
+            init_word(first, kind);
+          end else if (kind == TYPE_INIT) begin
             resync(word_seq(first), word_ack(first), word_flag(first));
             init_ack_due = 1'b1;
           end else if (!active) begin
@@ -549,6 +685,9 @@ package llr_ref;
     endfunction
 
     function void receive(word_t w, bit sop, bit eop);
+      if (resetting) begin
+        return;
+      end
       if (sop) begin
         open = 1'b1;
         open_words.delete();
@@ -567,6 +706,13 @@ package llr_ref;
 
     function void tick();
       real now = $realtime;
+      if (resetting && now >= quiet_until_ns) begin
+        resetting = 1'b0;
+        start_episode();
+      end
+      if (episode && own_init_sent && !own_init_acked && !init_due && now >= init_next_ns) begin
+        init_due = 1'b1;
+      end
       while (free_at_ns.size() > 0 && free_at_ns[0] <= now) begin
         occupied[free_vl[0]] -= free_blocks[0];
         void'(free_at_ns.pop_front());
@@ -650,14 +796,25 @@ package llr_ref;
       logic [11:0] limits[8];
       real now = $realtime;
       sop = 1'b0;
+      if (resetting) begin
+        out_words.delete();
+        return 1'b0;
+      end
       if (out_words.size() == 0) begin
         sop = 1'b1;
         if (unacked.size() == 0) begin
           replay_request = 1'b0;
           replay_index = -1;
         end
-        if (init_ack_due) begin
+        if (init_due && episode) begin
+          init_due = 1'b0;
+          own_init_sent = 1'b1;
+          init_next_ns = now + init_period_ns;
+          inits_sent++;
+          out_words.push_back(seal_control(control_word(TYPE_INIT, tx_next, expected, kept)));
+        end else if (init_ack_due) begin
           init_ack_due = 1'b0;
+          init_acks_sent++;
           out_words.push_back(seal_control(control_word(TYPE_INIT_ACK, tx_next, expected, kept)));
         end else if (!active) begin
           return 1'b0;

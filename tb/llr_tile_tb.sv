@@ -501,6 +501,9 @@ module llr_tile_tb;
   // All traffic taken in must come out at the far side. Waits for both
   // directions to empty, then checks that nothing is left behind.
   function automatic bit port_quiet(int p);
+    if (source_busy[p]) begin
+      return 1'b0;
+    end
     foreach (core_sent[p][i]) begin
       if (core_sent[p][i].id >= core_loss_below[p]) begin
         return 1'b0;
@@ -771,6 +774,8 @@ module llr_tile_tb;
 
   task automatic test_errors();
     logic [31:0] rdata;
+    bit done;
+    real start;
     int accepted_before;
     int sent_before;
     for (int p = 0; p < 4; p++) begin
@@ -781,6 +786,7 @@ module llr_tile_tb;
       partner[p].replay_timeout_ns = 1500.0;
       partner[p].nak_timeout_ns = 800.0;
       sink_stall_percent[p] = 5;
+      sink_long_stall_percent[p] = 10;
     end
     link_up = 4'hF;
     release_resets();
@@ -802,9 +808,25 @@ module llr_tile_tb;
       faults[p].out_drop_control = 20;
     end
     #12000.0;
+
+    // Every port gets one corrupted packet each way, so the counter checks
+    // below do not rest on the random draw.
     for (int p = 0; p < 4; p++) begin
       faults[p] = new();
+      faults[p].in_corrupt_data = 100;
+      faults[p].out_corrupt_data = 100;
     end
+    start = $realtime;
+    do begin
+      #1.0;
+      done = 1'b1;
+      for (int p = 0; p < 4; p++) begin
+        if (faults[p].in_corrupted > 0) faults[p].in_corrupt_data = 0;
+        if (faults[p].out_corrupted > 0) faults[p].out_corrupt_data = 0;
+        if (faults[p].in_corrupted == 0 || faults[p].out_corrupted == 0) done = 1'b0;
+      end
+    end while (!done && $realtime - start < 8000.0);
+    if (!done) fail("a port had no packet to corrupt in 8000 ns");
     drain_and_check(4'hF, 8000.0);
 
     // a lone packet lost on the line, found only by the tile's replay timer
@@ -873,6 +895,8 @@ module llr_tile_tb;
         partner[p].vl_size[v] = 12;
       end
       source_random_length[p] = 8;
+      source_high_vl[p] = 1'b1;
+      source_vl15[p] = 1'b1;
       partner[p].random_length = 8;
     end
     link_up = 4'hF;
@@ -968,10 +992,27 @@ module llr_tile_tb;
     real enabled_at[4];
     logic [3:0] pending;
     int progress[4];
+    int inits;
+    int answers;
+    real spacing;
 
     start_all(8);
     wait_all_active(3000.0);
     #3000.0;
+
+    // Port 1 is in an INIT exchange when the core is reset. Its INIT is on
+    // the line, and the far end's INIT_ACK to it arrives after the reset.
+    @(negedge pcs_clk[1]);
+    link_up[1] = 1'b0;
+    wait_gate(1, 1'b0, 3000.0);
+    inits = tx_init_words[1];
+    @(negedge pcs_clk[1]);
+    link_up[1] = 1'b1;
+    took = $realtime;
+    while (tx_init_words[1] == inits && $realtime - took < 3000.0) #1.0;
+    if (tx_init_words[1] == inits) fail("port 1 sent no INIT after its link returned");
+    answers = partner[1].init_acks_sent;
+    #60.0;
 
     @(negedge core_clk);
     core_rst_n = 1'b0;
@@ -986,6 +1027,11 @@ module llr_tile_tb;
 
     // software waits for the switch core to empty the port's buffers
     wait_switch_core_empty(5000.0);
+    if (partner[1].init_acks_sent == answers) fail("port 1 far end never answered the INIT sent before the reset");
+
+    // the first INIT of port 2 after the reset is lost to a bad crc
+    faults[2].out_corrupt_init = 1;
+    inits = tx_init_words[2];
 
     // The bound is the 2048-cycle hold-off after a core reset (1.93 us), one
     // INIT exchange over the 300 ns round trip, and the polling of four ports.
@@ -994,7 +1040,7 @@ module llr_tile_tb;
       enabled_at[p] = $realtime;
     end
     pending = 4'hF;
-    while (pending != 0 && $realtime - enabled_at[3] < 3000.0) begin
+    while (pending != 0 && $realtime - enabled_at[3] < 4000.0) begin
       for (int p = 0; p < 4; p++) begin
         if (pending[p]) begin
           reg_access(1'b0, port_status(p, LINK), '0, rdata, error);
@@ -1002,13 +1048,24 @@ module llr_tile_tb;
             pending[p] = 1'b0;
             took = $realtime - enabled_at[p];
             $display("port %0d ACTIVE %0.0f ns after software enabled it", p, took);
-            if (took > 2800.0) fail($sformatf("port %0d resynchronized %0.0f ns after its enable, bound 2800 ns", p, took));
+            if (took > 2800.0 + (p == 2 ? 1024.0 * core_period_ns : 0.0)) begin
+              fail($sformatf("port %0d resynchronized %0.0f ns after its enable", p, took));
+            end
             if (!rdata[2]) fail($sformatf("port %0d kept flag clear after the resync", p));
           end
         end
       end
     end
     if (pending != 0) fail($sformatf("ports 0x%0h never resynchronized after the core reset", pending));
+    if (tx_init_words[2] - inits < 2) begin
+      fail($sformatf("port 2 sent %0d INIT words after the reset, the first one lost", tx_init_words[2] - inits));
+    end else begin
+      spacing = tx_init_ns[2][inits + 1] - tx_init_ns[2][inits];
+      $display("port 2 resent its lost INIT after %0.1f ns", spacing);
+      if (spacing < 1008.0 * core_period_ns || spacing > 1040.0 * core_period_ns) begin
+        fail($sformatf("port 2 resent its INIT %0.1f ns after the lost one, period 1024 cycles", spacing));
+      end
+    end
     for (int p = 0; p < 4; p++) begin
       progress[p] = tx_checked[p] + sink_good[p];
     end
@@ -1251,6 +1308,23 @@ module llr_tile_tb;
     link_up = 4'hF;
     wait_all_active(3000.0);
     expect_read(GATE_STATUS, 32'h0000_FF1F, 32'h0000_FF1F);
+
+    // offsets of the port window that hold no register
+    #500.0;
+    for (int p = 0; p < 4; p++) begin
+      logic [9:0] unused[6] = '{10'h00C, 10'h07C, 10'h0C0, 10'h110, 10'h204, 10'h3FC};
+      logic [31:0] packets_before;
+      register_read(port_status(p, TX_PACKETS), packets_before);
+      foreach (unused[k]) begin
+        reg_access(1'b1, port_status(p, unused[k]), 32'hFFFF_FFFF, rdata, error);
+        if (error) fail($sformatf("port %0d write to unused offset 0x%03h returned reg_error", p, unused[k]));
+        expect_read(port_status(p, unused[k]), 32'hFFFF_FFFF, 32'h0);
+      end
+      register_read(port_status(p, TX_PACKETS), rdata);
+      if (packets_before == 0 || rdata < packets_before) begin
+        fail($sformatf("port %0d TX_PACKETS went from %0d to %0d across writes to unused offsets", p, packets_before, rdata));
+      end
+    end
     for (int p = 0; p < 4; p++) begin
       reg_access(1'b1, port_ctrl(p) + 16'h0004, 32'h0040_0000, rdata, error);
       if (!error) fail($sformatf("port %0d store share write accepted with the gate on", p));
@@ -1372,6 +1446,230 @@ module llr_tile_tb;
     end
   endtask
 
+  // cases from the protocol models
+
+  task automatic clear_counters(int p);
+    logic [9:0] counters[7] = '{CRC_ERRORS, DUPLICATES, REPLAYS, TIMEOUTS, DISCARDED, ACK_SENT, NAK_RECEIVED};
+    foreach (counters[k]) begin
+      register_write(port_status(p, counters[k]), 32'h0);
+    end
+  endtask
+
+  task automatic expect_status(int p, logic [9:0] offset, logic [31:0] mask, logic [31:0] value, string what);
+    logic [31:0] rdata;
+    register_read(port_status(p, offset), rdata);
+    if ((rdata & mask) !== (value & mask)) begin
+      fail($sformatf("port %0d %s: reads 0x%08h, expected 0x%08h", p, what, rdata & mask, value & mask));
+    end
+  endtask
+
+  // The tile's packets sent after its far end lost its state are skipped at
+  // the far end. Their number must equal the tile's DISCARDED count.
+  task automatic check_discards(int p, int discarded, string name);
+    if (discarded == 0) fail($sformatf("port %0d %s: nothing to discard, the case did not happen", p, name));
+    if (tx_skipped[p] != discarded) begin
+      fail($sformatf("port %0d %s: DISCARDED reads %0d, far end missed %0d of the tile's packets", p, name, discarded,
+                     tx_skipped[p]));
+    end
+    $display("port %0d %s: %0d packets discarded and missed at the far end", p, name, discarded);
+  endtask
+
+  task automatic wait_table_empty(int p, real timeout_ns);
+    logic [31:0] rdata;
+    real start = $realtime;
+    do begin
+      #200.0;
+      register_read(port_status(p, TABLE), rdata);
+    end while (rdata[5:0] != 0 && $realtime - start < timeout_ns);
+    if (rdata[5:0] != 0) fail($sformatf("port %0d table still holds %0d entries", p, rdata[5:0]));
+  endtask
+
+  // The far end loses its state while the tile's last packets wait in its
+  // table. The tile keeps sending into the silence, so every packet that it
+  // then discards is one that the far end never saw.
+  task automatic far_end_reset(int p);
+    source_enable[p] = 1'b0;
+    wait_table_empty(p, 3000.0);
+    clear_counters(p);
+    partner[p].full_init = 1'b1;
+    partner[p].core_reset(2000.0);
+    tx_skip_allowed[p] = 1'b1;
+    tx_skipped[p] = 0;
+    source_enable[p] = 1'b1;
+  endtask
+
+  // credit sequence check on a dropped replay
+  task automatic case_stale_flow_control(int p);
+    logic [31:0] rdata;
+    real start;
+    faults[p].in_corrupt_data = 100;
+    faults[p].fc_after_drop = 1'b1;
+    start = $realtime;
+    while (faults[p].in_corrupted == 0 && $realtime - start < 2000.0) #1.0;
+    faults[p].in_corrupt_data = 0;
+    start = $realtime;
+    while (faults[p].fc_after_drop && $realtime - start < 3000.0) #1.0;
+    if (faults[p].fc_after_drop) begin
+      fail($sformatf("port %0d: the first replay of the corrupted packet never came", p));
+      return;
+    end
+
+    // the far end's flow control passes the tile before the second replay
+    #250.0;
+    for (int v = 0; v < 8; v++) begin
+      register_read(port_status(p, RX_CREDIT + 10'(4 * v)), rdata);
+      if (rdata[11:0] != 12'(sink_blocks[p][v])) begin
+        fail($sformatf("port %0d VL%0d ABR %0d after flow control ahead of a lost replay, blocks accepted %0d", p, v,
+                       rdata[11:0], sink_blocks[p][v] % 4096));
+      end
+    end
+    $display("port %0d: flow control ahead of a lost replay left ABR at the accepted blocks", p);
+  endtask
+
+  task automatic test_model_cases();
+    logic [31:0] rdata;
+    int discarded;
+    int duplicates;
+    int timeouts;
+    int replays;
+    real start;
+
+    link_up = 4'hF;
+    release_resets();
+    set_vl_sizes(0, 12);
+    set_timers(2, 40, 64);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+      enable_port(p, 1'b1);
+    end
+    partner[0].vl_mask = 8'h03;
+    wait_all_active(3000.0);
+    #1000.0;
+
+    // port 3 stops acknowledging, so each replay runs its whole length
+    partner[3].send_data = 1'b0;
+    partner[3].ack_interval_ns = 1.0e6;
+    replay_case_enable[3] = 1'b1;
+
+    // port 0: flow control that names a later packet than the tile accepted
+    faults[0].rng = 7;
+    case_stale_flow_control(0);
+
+    // port 0: the far end's core is reset, its first INIT is corrupted, and
+    // its INIT_ACK after the resend reports kept = 1 in the same episode
+    faults[0].in_corrupt_init = 1;
+    far_end_reset(0);
+    start = $realtime;
+    while (partner[0].inits_sent == 0 && $realtime - start < 4000.0) #10.0;
+    #400.0;
+    expect_status(0, CRC_ERRORS, 32'hFFFF_FFFF, 32'd1, "CRC_ERRORS after a corrupted INIT");
+    expect_status(0, LINK, 32'h3, 32'd2, "link state after a corrupted INIT");
+    expect_status(0, DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED after a corrupted INIT");
+    start = $realtime;
+    while (!partner[0].active && $realtime - start < 4000.0) #10.0;
+    if (partner[0].inits_sent < 2) fail("port 0 far end completed without resending its INIT");
+    wait_active(0, 3000.0, start);
+    register_read(port_status(0, DISCARDED), rdata);
+    discarded = rdata;
+
+    // port 1: the far end's kept = 0 INIT arrives, then the link drops
+    // before the tile completes, because every INIT_ACK to it is lost
+    faults[1].in_drop_init_ack = 1000;
+    far_end_reset(1);
+    start = $realtime;
+    while (partner[1].inits_sent == 0 && $realtime - start < 4000.0) #10.0;
+    #500.0;
+    expect_status(1, LINK, 32'h3, 32'd1, "link state with its INIT_ACK lost");
+    register_read(port_status(1, DISCARDED), rdata);
+    if (rdata == 0) fail("port 1 discarded nothing on a kept = 0 INIT");
+    for (int v = 0; v < 8; v++) begin
+      expect_status(1, TX_CREDIT + 10'(4 * v), 32'h0FFF_0FFF, 32'h0, "credit totals on a kept = 0 INIT");
+    end
+    @(negedge pcs_clk[1]);
+    link_up[1] = 1'b0;
+    wait_gate(1, 1'b0, 3000.0);
+    faults[1].in_drop_init_ack = 0;
+    @(negedge pcs_clk[1]);
+    link_up[1] = 1'b1;
+    wait_active(1, 3000.0, start);
+    expect_status(1, DISCARDED, 32'hFFFF_FFFF, rdata, "DISCARDED across the next episode");
+
+    // port 2: an INIT_ACK out of nowhere while ACTIVE
+    for (int k = 0; k < 3; k++) begin
+      injected[2].push_back(seal_control(control_word(TYPE_INIT_ACK, 12'(k * 1000), 12'(k * 700 + 5), 1'(k))));
+      #300.0;
+    end
+    expect_status(2, LINK, 32'h7, 32'h6, "link state after stale INIT_ACK words");
+    expect_status(2, DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED after stale INIT_ACK words");
+    if (tx_init_words[2] != 1) fail($sformatf("port 2 sent %0d INIT words, one expected", tx_init_words[2]));
+
+    // port 2: the far end's stand-alone ACK for the tile's only packet is lost
+    stop_traffic(2);
+    wait_table_empty(2, 3000.0);
+    #1000.0;
+    clear_counters(2);
+    duplicates = partner[2].duplicates;
+    faults[2].in_drop_ack_words = 1;
+    source_words_accepted[2] = 0;
+    source_enable[2] = 1'b1;
+    while (source_words_accepted[2] == 0) #1.0;
+    source_enable[2] = 1'b0;
+    #3000.0;
+    expect_status(2, TIMEOUTS, 32'hFFFF_FFFF, 32'd1, "TIMEOUTS after a lost ACK");
+    expect_status(2, REPLAYS, 32'hFFFF_FFFF, 32'd1, "REPLAYS after a lost ACK");
+    expect_status(2, TABLE, 32'h3F, 32'd0, "table after a lost ACK");
+    if (partner[2].duplicates - duplicates != 1) begin
+      fail($sformatf("port 2 far end saw %0d duplicates after a lost ACK, one expected", partner[2].duplicates - duplicates));
+    end
+
+    // port 2: the tile's stand-alone ACK for the far end's only packet is lost
+    clear_counters(2);
+    timeouts = partner[2].timeouts;
+    replays = partner[2].replays;
+    partner[2].replay_timeout_ns = 1500.0;
+    faults[2].out_drop_ack_words = 1;
+    start = partner[2].sent_count;
+    partner[2].send_data = 1'b1;
+    while (partner[2].sent_count == int'(start)) #1.0;
+    partner[2].send_data = 1'b0;
+    #4500.0;
+    expect_status(2, DUPLICATES, 32'hFFFF_FFFF, 32'd1, "DUPLICATES after its ACK was lost");
+    expect_status(2, ACK_SENT, 32'hFFFF_FFFF, 32'd2, "ACK_SENT after its ACK was lost");
+    if (partner[2].timeouts - timeouts != 1 || partner[2].replays - replays != 1 || partner[2].unacked.size() != 0) begin
+      fail($sformatf("port 2 far end: %0d timeouts, %0d replays, %0d unacked after the tile's ACK was lost",
+                     partner[2].timeouts - timeouts, partner[2].replays - replays, partner[2].unacked.size()));
+    end
+
+    // port 3: naks during a replay, at each slot phase
+    start = $realtime;
+    while (replay_case_done[3] < 8 && $realtime - start < 10000.0) #100.0;
+    replay_case_enable[3] = 1'b0;
+    partner[3].ack_interval_ns = 30.0;
+    for (int k = 0; k < 2; k++) begin
+      for (int phase = 0; phase < 4; phase++) begin
+        if (replay_case_phases[3][k][phase] == 0) begin
+          fail($sformatf("port 3 %s case never placed at slot phase %0d", k == 0 ? "restart" : "merge", phase));
+        end
+      end
+    end
+    $display("port 3: %0d naks placed during replays", replay_case_done[3]);
+
+    drain_and_check(4'hF, 5000.0);
+    check_discards(0, discarded, "far end reset with a corrupted INIT");
+    for (int v = 0; v < 8; v++) begin
+      register_read(port_status(0, TX_CREDIT + 10'(4 * v)), rdata);
+      if (rdata[27:16] != partner[0].abr[v]) begin
+        fail($sformatf("port 0 VL%0d FCTBS %0d after the far end lost its state, far end counts %0d", v,
+                       rdata[27:16], partner[0].abr[v]));
+      end
+    end
+    register_read(port_status(1, DISCARDED), rdata);
+    check_discards(1, rdata, "far end reset and a link drop before completion");
+    for (int p = 0; p < 4; p++) begin
+      if (partner[p].crc_errors != 0) fail($sformatf("port %0d far end counted %0d crc errors", p, partner[p].crc_errors));
+    end
+  endtask
+
   task automatic check_credit_restored(int p);
     logic [31:0] rdata;
     for (int v = 0; v < 8; v++) begin
@@ -1404,6 +1702,7 @@ module llr_tile_tb;
       "registers":  test_registers();
       "gating_link":     test_gating(1'b0);
       "gating_software": test_gating(1'b1);
+      "model_cases":     test_model_cases();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();

@@ -81,6 +81,7 @@ module llr_xbar_sink #(
     sink_good_words[PORT] += words.size();
     if (vl != 15) begin
       blocks = blocks_of(words.size());
+      sink_blocks[PORT][vl & 7] += blocks;
       sink_occupied[PORT][vl & 7] += blocks;
       if (sink_occupied[PORT][vl & 7] > sink_max_occupied[PORT][vl & 7]) begin
         sink_max_occupied[PORT][vl & 7] = sink_occupied[PORT][vl & 7];
@@ -159,7 +160,7 @@ module llr_xbar_sink #(
       stall_left--;
       rx_ready <= 1'b0;
     end else if (random(100) < sink_stall_percent[PORT]) begin
-      stall_left = random(3);
+      stall_left = random(100) < sink_long_stall_percent[PORT] ? 20 + random(20) : random(3);
       rx_ready <= 1'b0;
     end else begin
       rx_ready <= 1'b1;

@@ -21,6 +21,7 @@ module llr_xbar_source #(
   int next_id;
   int rng;
   int reset_cycles;
+  int stall_cycles;
 
   function automatic int random(int range);
     rng = rng * 1103515245 + 12345;
@@ -45,6 +46,11 @@ module llr_xbar_source #(
     packet = new();
     packet.id = next_id;
     packet.vl = candidates[random(candidates.size())];
+
+    // VL 8 to 14 share the credit of data VL (vl mod 8)
+    if (source_high_vl[PORT] && packet.vl < 7 && random(2) == 1) begin
+      packet.vl += 8;
+    end
     length = source_random_length[PORT] > 0 ? 1 + random(source_random_length[PORT]) : source_length[PORT];
     packet.bytes = random(32);
     core_packet(packet.words, 1, PORT, next_id, length);
@@ -83,6 +89,7 @@ module llr_xbar_source #(
       // the switch core restarts its packet on a tile reset
       core_loss_below[PORT] = next_id;
       current = null;
+      source_busy[PORT] = 1'b0;
       reset_cycles++;
       if (reset_cycles > RESET_SETTLE_CYCLES && tx_ready) begin
         fail($sformatf("port %0d xbar_tx_ready high %0d cycles into a core reset", PORT, reset_cycles));
@@ -90,6 +97,16 @@ module llr_xbar_source #(
       idle();
     end else begin
       reset_cycles = 0;
+
+      // Once its first word is taken, the rest of a packet waits only for
+      // room in the transmit path, which the pcs side empties even with the
+      // link down.
+      stall_cycles = tx_valid && !tx_ready && word_index > 0 ? stall_cycles + 1 : 0;
+      if (stall_cycles == MID_PACKET_STALL_CYCLES) begin
+        fail($sformatf("port %0d xbar_tx_ready low for %0d cycles after word %0d of a packet", PORT, stall_cycles,
+                       word_index));
+      end
+
       if (tx_valid && !tx_ready) begin
         present();
       end else begin
@@ -112,6 +129,7 @@ module llr_xbar_source #(
           word_index = 0;
           source_words_accepted[PORT] = 0;
         end
+        source_busy[PORT] = current != null;
         if (current != null && random(100) >= source_gap_percent[PORT]) begin
           present();
         end else begin
