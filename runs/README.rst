@@ -41,3 +41,43 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 7,680.8
      - 63.6%
      - Port buffers ahead of the clock tree
+   * - tile 1
+     - global route
+     - -14.5
+     - -22.1
+     - -8.0
+     - 1,237
+     - not routed
+     - 5,436.3
+     - 58%
+     - Crossbar congestion at the tile's global route
+   * - tile 2
+     - global route
+     - -161 (placement, before repair)
+     - n/a
+     - n/a
+     - 10,188
+     - not routed
+     - n/a
+     - n/a
+     - Crossbar congestion at the tile's global route (fenced crossbar registers)
+   * - tile 3
+     - routed, filled, GDS
+     - +4.5
+     - 0
+     - +12.8
+     - 0
+     - 23 router, deck not run
+     - 5,676.8
+     - 58%
+     - First route of the tile
+   * - tile 4
+     - routed, filled, GDS
+     - +1.1
+     - 0
+     - +1.8
+     - 0
+     - 0 router, deck not run
+     - 5,539.4
+     - 58%
+     - First route of the tile
