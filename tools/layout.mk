@@ -156,21 +156,30 @@ $(TILE_STAGE_DIR)/place.odb: $(LAYOUT)/tile/place.odb
 	cp $< $@
 endif
 
-$(TILE_STAGE_DIR)/cts.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/tile/cts.tcl $(TILE_SDC) $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib)
+# The trees below the regional gates are held to 30 ps of skew, and their
+# slew aim leaves the typical corner under 60 ps at register clock pins.
+TILE_CTS_ARGS := -max_skew 30 -max_slew 55
+export TILE_CTS_ARGS
 
-$(TILE_STAGE_DIR)/cts.odb: $(TILE_STAGE_DIR)/cts.inputs.sha256 $(TILE_STAGE_DIR)/place.odb
+$(TILE_STAGE_DIR)/cts.args: FORCE
+	@mkdir -p $(@D)
+	@echo '$(TILE_CTS_ARGS)' | cmp -s - $@ || echo '$(TILE_CTS_ARGS)' > $@
+
+$(TILE_STAGE_DIR)/cts.inputs.sha256: $(TILE_STAGE_DIR)/cts.args FORCE
+	$(call stamp,flow/settings.tcl flow/tile/cts.tcl $(TILE_SDC) $(TILE_STAGE_DIR)/cts.args $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib)
+
+$(TILE_STAGE_DIR)/cts.odb $(TILE_STAGE_DIR)/cts.def &: $(TILE_STAGE_DIR)/cts.inputs.sha256 $(TILE_STAGE_DIR)/place.odb
 	$(call pnr,flow/tile/cts.tcl,$(@D)/cts.log)
-	grep -E '^(trunk:|gate output|Design area|tns|wns|worst slack)' $(@D)/cts.log
+	grep -E '^(trunk:|gate output|branch|Design area|tns|wns|worst slack)' $(@D)/cts.log
 
 TILE_PORT_GDS ?= $(LAYOUT)/port/final.gds
 TILE_POST_ROUTE_TCL := tools/tile_post_route.tcl
 export TILE_PORT_GDS TILE_POST_ROUTE_TCL
 
 $(TILE_STAGE_DIR)/route.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/tile/route.tcl $(TILE_SDC) $(TILE_POST_ROUTE_TCL))
+	$(call stamp,flow/settings.tcl flow/tile/route.tcl $(TILE_SDC) $(TILE_POST_ROUTE_TCL) $(TILE_PORT_VIEWS)/llr_port.lef)
 
-$(TILE_STAGE_DIR)/route.odb: $(TILE_STAGE_DIR)/route.inputs.sha256 $(TILE_STAGE_DIR)/cts.odb
+$(TILE_STAGE_DIR)/route.odb: $(TILE_STAGE_DIR)/route.inputs.sha256 $(TILE_STAGE_DIR)/cts.def
 	$(call pnr,flow/tile/route.tcl,$(@D)/route.log)
 	grep -E '^(global route:|Design area|tns|wns|worst slack)' $(@D)/route.log
 	tclsh flow/congestion_map.tcl $(@D)/congestion.map $(@D)/congestion.png
