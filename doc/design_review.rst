@@ -7,8 +7,7 @@ readers who had no part in writing it. Each row below is a fault that was
 shown with a concrete case, together with the change made to the plan and the
 test or run that covers it. Rows DR-01 to DR-11 come from that review. Rows
 R2-1 to R2-5 come from a second review of the changed plan, which also worked
-by reading and ran nothing. Results are entered when the covering run has
-been made.
+by reading and ran nothing. Each result names the run and commit that produced it.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +34,10 @@ been made.
        per bank group per cycle, no write buffer overwrite, at most 12
        cycles). Testbench run with the NAK at each word position and slot
        phase, checking the same bound.
-     - not run yet
+     - Cycle model passes at a bound of 10 cycles and fails at 9 (run
+       ``cycle_bound10``). Bench ``replay_nak`` passes at commit 8dd470a: 128
+       NAKs over all 32 word and slot bins, worst 9.9 ns past the line delay
+       against 14.9 ns.
    * - DR-02
      - high
      - One packet is corrupted and the flow-control period is shorter than
@@ -48,7 +50,8 @@ been made.
      - FC words in the message model with a no-overflow invariant on the
        receiver's VL buffers. Testbench run with one corrupted packet and a
        short FC period, checking received blocks and buffer occupancy.
-     - not run yet
+     - Message model passes, and fails with the sequence check left out.
+       Bench ``credit`` passes at commit 8dd470a.
    * - DR-03
      - high
      - All four ports stream 256-byte packets. An appended CRC word makes
@@ -59,7 +62,8 @@ been made.
        stand-alone ACK words only on an idle interval and one NAK per gap.
      - Workload run, ``FIGURE port_gbps`` at least 190, with data, ACK and
        FC words counted per port.
-     - not run yet
+     - Bench ``workload`` at commit 8dd470a: 199.7 Gb/s, 8 FC words and no
+       stand-alone ACK per 6,241 data words on each port.
    * - DR-04
      - medium
      - The first synthesis comes out large and the sizing rule picks 16 or
@@ -69,7 +73,8 @@ been made.
        may be set from 32 to 48, never lower.
      - Workload run at the chosen value, with the TABLE_FULL counter at 0
        in the error-free workload.
-     - not run yet
+     - ``REPLAY_ENTRIES`` is 32. TABLE_FULL reads 0 on every port in
+       ``workload`` at commit 8dd470a.
    * - DR-05
      - high
      - ``pcs0_rst_n`` alone is asserted with both FIFOs partly full. The PCS
@@ -82,7 +87,9 @@ been made.
        FIFOs partly full, with scoreboards for stale and repeated words, an
        assertion that a synchronized Gray pointer changes by at most one bit
        per source edge, and an access in the first cycle after each release.
-     - not run yet
+     - Bench ``reset_pcs`` passes at commit 8dd470a. The one-bit-per-edge
+       check of the synchronized Gray pointer is inside the design and was
+       not made.
    * - DR-06
      - high
      - ``core_rst_n`` alone is pulsed in mid-traffic while the far end keeps
@@ -97,7 +104,8 @@ been made.
        reset alone in mid-traffic against a partner that keeps its state,
        checking resync within a bound, in-order delivery without repeats and
        no far-end overflow.
-     - not run yet
+     - Message model run ``link_reset`` passes. Bench ``reset_core`` passes
+       at commit 8dd470a, each port ACTIVE 2.24 us after its enable.
    * - DR-07
      - high
      - ``pcs0_rx_link_up`` falls after word 40 of a 128-word packet being
@@ -111,7 +119,7 @@ been made.
      - Testbench run dropping link up at several word positions in each
        direction, checking the error-marked last word, ``port_idle``, the
        gate closing, and clean traffic after the next bring-up.
-     - not run yet
+     - Bench ``link_down`` passes at commit 8dd470a.
    * - DR-08
      - high
      - Port 2's link is down and its gate is off. Writes of its store share
@@ -126,7 +134,8 @@ been made.
        with the link down, then checking store addresses and the first FC
        word. Run sweeping a status read across each cycle around gate-off
        and after a core reset, each completing with data or an error.
-     - not run yet
+     - Bench ``registers`` passes at commit 8dd470a. The sweep completed 29
+       reads with data and 19 with ``reg_error``.
    * - DR-09
      - high
      - Port 1 is gated off while the switch core holds 40 of its VL 2
@@ -138,7 +147,7 @@ been made.
      - Testbench run gating a port off and on while the switch-core model
        returns blocks, comparing the advertised credit limit with the
        expected one.
-     - not run yet
+     - Bench ``gating_link`` and ``gating_software`` pass at commit 8dd470a.
    * - DR-10
      - high
      - At the middle column boundary the crossbars need about 2,100
@@ -149,7 +158,10 @@ been made.
        abstracts checks each column boundary before the outline is frozen.
      - Tile global route before RTL freeze, with the overflow at each column
        boundary in a run record.
-     - not run yet
+     - First tile global route: 1,237 overflow at the middle of the band.
+       With the crossbar placed at a density of 0.2 the overflow is 0 and the
+       tile routes with no marker, on the first routed partition views (runs
+       tile 1 to tile 4).
    * - DR-11
      - high
      - With the partitions at the south edge, a crossbar output travels 150
@@ -162,7 +174,9 @@ been made.
      - Partition timing with the split budgets at the slow corner with 5%
        OCV, flat timing of the tile on all crossbar and PCS paths, and the
        sign-off port budget check of the tile.
-     - not run yet
+     - Partition timing with the split budgets meets setup at SS in its
+       sign-off run. Flat timing of the tile and the tile's port budget check
+       have not run.
    * - R2-1
      - high
      - A link drops with packets 10 to 14 unacknowledged (10 to 12 received,
@@ -178,7 +192,8 @@ been made.
        Testbench run gating a port off mid-packet after lost ACKs, checking
        that no word is lost or repeated at either switch core, and directed
        runs of the model counterexamples.
-     - not run yet
+     - Message model run ``link_drop`` passes. Bench ``gating_link`` and
+       ``model_cases`` pass at commit 8dd470a.
    * - R2-2
      - high
      - The PCS ports carried no packet marks. A bit error in one length
@@ -190,7 +205,9 @@ been made.
      - Testbench run corrupting header lengths and dropping words in mid-
        packet, checking that only the hit packet is replayed, and a run with
        payload words shaped like control words.
-     - not run yet
+     - Bench ``errors`` corrupts headers and drops words on every port. At
+       commit 8dd470a the run fails on a transmit stall of port 2 that is
+       listed in ``signoff/pending``.
    * - R2-3
      - medium
      - The loop from a packet's first word to a trusted acknowledge is 340
@@ -202,7 +219,8 @@ been made.
        specification, section Acknowledge loop and table depth.
      - Workload run with the 300 ns link partner, ``FIGURE port_gbps`` at
        least 190 and TABLE_FULL at 0.
-     - not run yet
+     - Loop measured in ``workload`` at 319 ns mean and 348 ns worst before
+       commit 983bafa, TABLE_FULL 0 at commit 8dd470a.
    * - R2-4
      - high
      - Port 2 is gated off with its FIFO pointers at 5 and ``pcs2_rst_n`` is
@@ -212,7 +230,8 @@ been made.
        on until both sides of both FIFOs are clean (``fifo_busy`` = 0).
      - Testbench run pulsing a PCS reset while the port is gated off,
        checking empty FIFOs and no stale word on either side after bring-up.
-     - not run yet
+     - Bench ``reset_pcs`` passes at commit 8dd470a, including a PCS reset of
+       a gated port.
    * - R2-5
      - high
      - 40 of VL 0's 64 blocks are still held in the switch core when the
@@ -226,4 +245,5 @@ been made.
      - Testbench run holding blocks in the switch-core model across a link
        drop and across a core reset, comparing the advertised credit with
        the free space and checking that no buffer overflows.
-     - not run yet
+     - Bench ``gating_software`` passes at commit 8dd470a. The message model
+       keeps occupied blocks across INIT.

@@ -347,7 +347,10 @@ by its blocks.
 Control words are inserted only between packets. When several are due at one
 boundary the order is INIT, INIT_ACK, NAK, replay, FC, ACK and new data. The
 port's own INIT goes first because two ports that each answered before
-sending could restart their episodes without end. No FC
+sending could restart their episodes without end. A packet whose first word
+has been taken at the pins goes ahead of a replay, FC and ACK words, because
+the switch core is already sending its rest, and no new first word is taken
+while a replay is pending or running. No FC
 word is sent while a replay is pending or running.
 
 Acknowledges ride in the header of each outgoing DATA packet. A stand-alone

@@ -81,3 +81,19 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 5,539.4
      - 58%
      - First route of the tile
+   * - port 3
+     - routed, filled, GDS, whole sign-off
+     - +26.1
+     - 0
+     - +9.1
+     - 0
+     - 0 (sign-off drc passed)
+     - 7,704.2
+     - 63.3%
+     - First whole sign-off of the port partition
+
+The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
+from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
+the scripts of their records. Port 3 was made from commit 983bafa.
+
+Synthesis runs are recorded in "Trial synthesis and table depth".

@@ -34,9 +34,9 @@ exit code, tightened   1                   1
 =====================  ==================  ==================
 
 Both scripts also fail when they cannot time the layout. On the tree stage's DEF, whose nets
-have no wires yet, extraction refused the layout (RCX-0577) and the trunk report stopped with
+have no wires yet, extraction refused the layout and the trunk report stopped with
 exit code 1. At TT, where the partition has no routed timing view, reading the view fails
-(STA-1000) and so does the report. The first version of the clock gating report read the
+and so does the report. The first version of the clock gating report read the
 checks as JSON through a package that the timing session does not provide, and stopped with
 exit code 1 before reporting anything. An early version of both scripts took arrivals from an
 extraction that the timer never read, and the trunk came out 70 ps short at SS with every port

@@ -9,11 +9,7 @@ every bus of both crossbars then runs into that spot and out again. All experime
 judged at global route with 75% of the tracks (layer adjustment 0.25, as in the floorplan's
 boundary check), on the same placed database.
 
-::
-
-   [INFO GRT-9011] Tightest area (188.1, 144.8) (190.4, 147.1) um: 113% of what detailed
-   routing can fill; 0.8% of the die is above 100%.
-   global route: 839 overflowing gcell regions
+The log lines are kept in the tools folder, in the record "Tile layout log excerpts".
 
 Candidates
 ----------

@@ -12,11 +12,7 @@ Pin access
 
 The first detailed route stopped before its first pass:
 
-::
-
-   [ERROR DRT-0073] No access point for u_port3/store_we (llr_port). 9606 pins have none
-   (fakeram_256x64/addr_in[0] FN: 8, ... llr_port/xbar_tx_data[42] N: 4, ...). 7618 pins of
-   blocks lie on no track of their layer
+The log lines are kept in the tools folder, in the record "Tile layout log excerpts".
 
 The floorplan snaps the macros to the site grid (0.054 um). That puts every M3 pin of a
 partition half a track off the tile's M3 tracks, and the SRAMs' M4 pins off the M4 tracks. The
@@ -29,7 +25,7 @@ of them then step a track or more off the M5 straps and the supply vias on M3. T
 goes onto its M4 track.
 
 Moving only the 223 north pins of each partition that join a partition pin directly put pins
-of neighbouring ports on one spot, and global routing refused the layout (GRT-0080), so all
+of neighbouring ports on one spot, and global routing refused the layout, so all
 547 named pins move together.
 
 Obstructions of the partition abstract
@@ -55,11 +51,7 @@ one at the clock pin, which the floorplan had left off its M4 track (run "tile 3
 pins stepped off the straps and the clock pin on its track (run "tile 4"), routing and repair
 ended with none:
 
-::
-
-   [INFO RCX-0912] Round 2 undone: ... setup slack 5.728, total 0.000, hold slack 7.377 ...
-   violations of design rules, antennas, connections 0 0 0.
-   [INFO DRT-9905] check_wiring: 0 faults.
+The log lines are kept in the tools folder, in the record "Tile layout log excerpts".
 
 =====================================  ==============  ==============
 figure (route stage, both corners)     tile 3          tile 4
@@ -126,7 +118,7 @@ Setup inside the tile at SS passed. The TT figures came from sessions that read 
 partition's views against this layout and are not taken as results. The second run, on the
 layout of "tile 4", stopped at the start: the extraction, which reads the new partition LEF,
 wrote a net whose wire no longer meets a pin with an empty connection list, and the timer
-refused the file (STA-1670, SS.spef line 1815785). Neither run judges this layout against the
+refused the file. Neither run judges this layout against the
 views it was made with, so the tile has no sign-off figure yet.
 
 Not checked
