@@ -1042,20 +1042,20 @@ Partition outline
      - value
      - basis
    * - cells
-     - 27,000
-     - estimate, synthesis to replace
-   * - of which flops
-     - 9,000
-     - estimate
-   * - cell area (scan flops 0.36 um², other cells 0.09 um² on average)
-     - 4,900 um²
-     - estimate, synthesis to replace
+     - 44,473
+     - synthesis of commit 983bafa (the requirement's estimate was 27,000)
+   * - of which registers
+     - 12,854
+     - synthesis of commit 983bafa
+   * - cell area
+     - 7,072.9 um²
+     - synthesis of commit 983bafa, before scan
    * - core area at 58% utilization
-     - 8,450 um²
+     - 12,195 um²
      - derived
    * - outline, 1:2 tall, rounded up to 5 sites by 2 rows
-     - 65.07 by 130.14 um (1,205 sites, 482 rows)
-     - derived from the estimate
+     - 78.30 by 156.60 um (1,450 sites, 580 rows)
+     - derived, used by run port 3
    * - narrowest outline that the south pins allow
      - 47.1 um
      - derived
@@ -1082,24 +1082,24 @@ Partition pins
    * - north
      - ``xbar_tx_*`` (277), ``xbar_rx_*`` (270)
      - 547
-     - 1,580 on M3 and M5
-     - 35%
+     - 1,903 on M3 and M5
+     - 29%
    * - south
      - ``pcs_rx_*`` (260), ``pcs_tx_*`` (260), ``store_*`` (525),
        ``core_clk`` at the middle and ``pcs_clk`` beside it
      - 1,047
-     - 1,580 on M3 and M5
-     - 66%
+     - 1,903 on M3 and M5
+     - 55%
    * - east and west, lower halves
      - ``cfg_*`` (157), ``free_total`` (96), ``csr_*`` (45), ``port_run``,
        ``port_idle``, ``fifo_busy``, ``core_rst_n``, ``pcs_rst_n``, ``scan_*``
        (15, estimate)
      - 318
-     - 2,368 on M4 and M6
-     - 13%
+     - 2,852 on M4 and M6
+     - 11%
 
 Slots are counted at two-track spacing, M3 0.072 um, M4 and M5 0.096 um and M6
-0.128 um, over the 65.07 um edges and the lower 65 um of the side edges. On the
+0.128 um, over the 78.30 um edges and the lower 78 um of the side edges. On the
 south edge the PCS pins sit toward the east end, above the port's PCS
 channel, and the store pins on the rest.
 
@@ -1118,20 +1118,20 @@ Tile outline
      - 42 by 86 um
      - derived
    * - column pitch, partition and channel to the next
-     - 77 um (65 + 12)
+     - 90.29 um (78.30 + 11.988, the channel rounded down to whole sites)
      - derived
-   * - PCS channel, column pitch less the cluster and two 2 um halos
-     - 31 um
+   * - PCS channel beside the cluster
+     - 30 um (the column pitch leaves 48.8 um beside the 41.44 um cluster)
      - derived
-   * - tile width, west strip 10 um and four columns
-     - 318 um
+   * - tile width, 10 um side margins, four partitions and three channels
+     - 369.16 um (368.118 um with the first routed partition, runs tile 1 to 4)
      - derived
-   * - tile height, north strip 4, partition 130, gap 2, band 55, halo 2,
-       cluster 86, halo 2, south strip 4 (um)
-     - 285 um
+   * - tile height, north strip 4, partition 156.6, band 55, cluster 86,
+       south strip 4 (um), rounded up to an even number of rows
+     - 305.64 um (305.10 um in runs tile 1 to 4)
      - derived
    * - tile area
-     - 90,630 um²
+     - 112,831 um² (112,313 um² in runs tile 1 to 4)
      - derived
 
 In each cluster the left column of macros is mirrored so that both columns
