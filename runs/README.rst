@@ -91,9 +91,20 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 7,704.2
      - 63.3%
      - First whole sign-off of the port partition
+   * - port 4
+     - routed, filled, GDS, whole sign-off
+     - +19.6
+     - 0
+     - +9.7
+     - 0
+     - 0 (sign-off drc passed)
+     - 7,689.4
+     - 63.2%
+     - Second whole sign-off of the port partition
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
-the scripts of their records. Port 3 was made from commit 983bafa.
+the scripts of their records. Port 3 was made from commit 983bafa and port 4 from commit a3b60b9 (RTL of
+571dc57).
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
