@@ -29,7 +29,7 @@ tile-place: $(LAYOUT)/tile/place.odb
 tile-groute: $(LAYOUT)/tile/groute.odb
 
 # partition
-$(LAYOUT)/port/floorplan.inputs.sha256: FORCE
+$(LAYOUT)/port/floorplan.inputs.sha256: FORCE $(PORT_NETLIST)
 	$(call stamp,flow/settings.tcl flow/port/floorplan.tcl $(PORT_NETLIST) $(PORT_SDC))
 
 $(LAYOUT)/port/floorplan.odb: $(LAYOUT)/port/floorplan.inputs.sha256 $(PORT_NETLIST)
@@ -60,7 +60,7 @@ $(PORT_ABSTRACT) &: $(LAYOUT)/port/abstract.inputs.sha256 $(PORT_ABSTRACT_SOURCE
 	$(foreach corner,$(PORT_CORNERS),ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNER=$(corner) $(call pnr,flow/abstract.tcl,$(LAYOUT)/port/abstract_$(corner).log);)
 
 # tile
-$(LAYOUT)/tile/floorplan.inputs.sha256: FORCE
+$(LAYOUT)/tile/floorplan.inputs.sha256: FORCE $(TILE_NETLIST)
 	$(call stamp,flow/settings.tcl flow/tile/floorplan.tcl $(TILE_NETLIST) $(TILE_SDC))
 
 $(LAYOUT)/tile/floorplan.odb: $(LAYOUT)/tile/floorplan.inputs.sha256 $(TILE_NETLIST) $(PORT_ABSTRACT)
