@@ -54,8 +54,8 @@ $(LAYOUT)/port/abstract.inputs.sha256: FORCE
 	$(call stamp,flow/settings.tcl flow/abstract.tcl $(PORT_SDC))
 
 # One session a corner, so that each view holds its own corner's delays.
-# The views come from the placement unless PORT_ABSTRACT_SOURCE names the routed database.
-PORT_ABSTRACT_SOURCE ?= $(LAYOUT)/port/place.odb
+# The views come from the routed partition unless PORT_ABSTRACT_SOURCE names another database.
+PORT_ABSTRACT_SOURCE ?= $(LAYOUT)/port/final.odb
 $(PORT_ABSTRACT) &: $(LAYOUT)/port/abstract.inputs.sha256 $(PORT_ABSTRACT_SOURCE)
 	$(foreach corner,$(PORT_CORNERS),ABSTRACT_SOURCE=$(PORT_ABSTRACT_SOURCE) CORNER=$(corner) $(call pnr,flow/abstract.tcl,$(LAYOUT)/port/abstract_$(corner).log);)
 
@@ -144,11 +144,12 @@ TILE_STAGE_DIR ?= $(LAYOUT)/tile
 TILE_PORT_VIEWS ?= $(LAYOUT)/port
 export TILE_STAGE_DIR TILE_PORT_VIEWS
 
-.PHONY: tile-cts tile-route tile-final
+.PHONY: tile-cts tile-route tile-final final-tile
 
 tile-cts: $(TILE_STAGE_DIR)/cts.odb
 tile-route: $(TILE_STAGE_DIR)/route.odb
 tile-final: $(TILE_STAGE_DIR)/final.def
+final-tile: tile-final
 
 ifneq ($(abspath $(TILE_STAGE_DIR)),$(abspath $(LAYOUT)/tile))
 $(TILE_STAGE_DIR)/place.odb: $(LAYOUT)/tile/place.odb
