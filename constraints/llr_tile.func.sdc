@@ -81,9 +81,18 @@ if {[llength $scan_outputs]} {
 }
 
 # reset pins
+# Each raw reset is referred to the clock of its own synchronizer only so that
+# its paths are timed. The bound below replaces the setup check.
 set reset_inputs [get_ports {core_rst_n cfg_rst_n pcs*_rst_n}]
+set_input_delay -clock core_clk 0.0 [get_ports core_rst_n]
+set_input_delay -clock cfg_clk 0.0 [get_ports cfg_rst_n]
+foreach n $pcs_ports {
+    set_input_delay -clock pcs_clk$n 0.0 [get_ports pcs${n}_rst_n]
+}
 # The raw resets are asynchronous and only reach the first stage of their reset synchronizers. Bound the wire from the pin to one core period.
 set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
+# Asynchronous to every clock, so no hold relation exists.
+set_false_path -hold -from $reset_inputs
 
 # cfg_clk and core_clk crossing
 # The register request level crosses through a synchronizer, with address and write data held stable until the answer. Bound the path to one core period and drop hold.
