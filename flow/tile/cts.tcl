@@ -24,98 +24,22 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 
 # macros on the routing tracks
-# The floorplan snaps macros to the site grid, which leaves the partitions'
-# M3 and M5 pins half a track off and the SRAMs' M4 pins off their tracks,
-# so the router finds no way into them. Each partition moves left to the
-# next multiple of 0.144 um (M3 and M5 tracks), which keeps every channel
-# under 12 um, and down to the nearest multiple of 0.192 um (M4 and M6); each
-# SRAM to the nearest multiple of 0.048 um (M4). The tile's north pins that
-# the floorplan put over the partition pins of the same name move with them,
-# and the power grid is laid again over the moved macros.
+# The floorplan puts partitions on multiples of 0.144 um in x (M3 and M5
+# tracks) and 0.192 um in y (M4 and M6), and SRAMs on multiples of 0.048 um
+# in y (M4). Off these the router finds no way into their pins.
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {$master ne "llr_port" && $master ne "fakeram_256x64"} {
-    continue
-  }
   lassign [$inst getLocation] x y
-  set over {}
-  if {$master eq "llr_port"} {
-    regexp {(\d+)$} [$inst getName] -> index
-    foreach bterm [$block getBTerms] {
-      if {![regexp "^xbar${index}_(.*)\$" [$bterm getName] -> pin_name] || [[$inst getMaster] findMTerm xbar_$pin_name] eq "NULL"} {
-        continue
-      }
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          lappend over [list [$bterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
+  if {($master eq "llr_port" && ($x % [dbu 0.144] || $y % [dbu 0.192])) || ($master eq "fakeram_256x64" && $y % [dbu 0.048])} {
+    error "[$inst getName] at [um $x], [um $y] um is off its routing tracks"
   }
-  if {$master eq "llr_port"} {
-    set new_x [expr {floor([um $x] / 0.144 + 1e-6) * 0.144}]
-    set new_y [expr {round([um $y] / 0.192) * 0.192}]
-  } else {
-    set new_x [um $x]
-    set new_y [expr {round([um $y] / 0.048) * 0.048}]
-  }
-  $inst setPlacementStatus PLACED
-  $inst setLocation [dbu $new_x] [dbu $new_y]
-  $inst setPlacementStatus FIRM
-  set shift [expr {$new_x - [um $x]}]
-  foreach pin $over {
-    lassign $pin name layer x0 y0 x1 y1
-    place_pin -pin_name $name -layer $layer -location [list [expr {[um [expr {($x0 + $x1) / 2}]] + $shift}] [um [expr {($y0 + $y1) / 2}]]] \
-      -pin_size [list [um [expr {$x1 - $x0}]] [um [expr {$y1 - $y0}]]]
-  }
-  if {[llength $over]} {
-    puts "[llength $over] tile pins moved with [$inst getName]"
-  }
-  puts [format "macro %s moved by %.3f, %.3f um" [$inst getName] [expr {$new_x - [um $x]}] [expr {$new_y - [um $y]}]]
 }
 
-# power grid again
-# This is the grid of the power grid stage, which must be kept alike with it
-# until the floorplan itself puts the macros on their tracks.
-pdngen -ripup
-pdngen -reset
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-set_voltage_domain -name CORE -power VDD -ground VSS
-define_pdn_grid -name tile -voltage_domains CORE -pins M9
-add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid tile -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
-add_pdn_stripe -grid tile -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid tile -layers {M1 M2}
-add_pdn_connect -grid tile -layers {M2 M5}
-add_pdn_connect -grid tile -layers {M5 M6}
-add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid tile -layers {M7 M8}
-add_pdn_connect -grid tile -layers {M8 M9} -cut_pitch {0.114 0.114}
-define_pdn_grid -name partitions -macro -cells llr_port -voltage_domains CORE -halo {0.5 0.5 0.5 0.5}
-add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 0.224 -pitch 5.4 -offset 1.35
-add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid partitions -layers {M7 M8}
-define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
-add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid srams -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 2.7
-add_pdn_connect -grid srams -layers {M4 M5}
-add_pdn_connect -grid srams -layers {M5 M6}
-add_pdn_connect -grid srams -layers {M6 M7} -cut_pitch {0.078 0.078}
-add_pdn_connect -grid srams -layers {M7 M8}
-pdngen
-global_connect
-detailed_placement
-
-# The moved north pins keep clear of the supply wires on their own layer
-# and of each other, a track at a time, and the clock pin goes onto its M4
-# track.
+# North pins keep clear of the supply wires on their own layer that reach
+# the die edge, and of each other, a track at a time. A strap that ends at
+# the last rail below stands off from the pins as it does inside the
+# partition, whose pin depth they take. The clock pin goes onto its M4 track.
 proc strap_spans {layer_name top} {
   set spans {}
   foreach net [[ord::get_db_block] getNets] {
@@ -124,7 +48,7 @@ proc strap_spans {layer_name top} {
     }
     foreach swire [$net getSWires] {
       foreach box [$swire getWires] {
-        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name && [$box yMax] >= $top - [dbu 1.0]} {
+        if {![$box isVia] && [[$box getTechLayer] getName] eq $layer_name && [$box yMax] > $top - [dbu 0.2]} {
           lappend spans [list [$box xMin] [$box xMax]]
         }
       }

@@ -22,23 +22,33 @@ set sram_height [um [$sram_master getHeight]]
 # outline
 set channel 12.0
 set edge_strip 4.0
-set side_margin [expr {$channel / 2 + $edge_strip}]
 set band 55.0
 set sram_channel 8.0
 set sram_gap 2.0
 set pcs_channel 30.0
 set cluster_width [expr {2 * $sram_width + $sram_channel}]
-set cluster_height [expr {2 * $sram_height + $sram_gap}]
-# whole sites, rounded down, so that no channel exceeds its limit
-set channel [expr {floor($channel / $site_width + 1e-6) * $site_width}]
-set column_pitch [expr {$partition_width + $channel}]
+set sram_row [expr {ceil(($sram_height + $sram_gap) / 2.16 - 1e-6) * 2.16}]
+set cluster_height [expr {$sram_row + $sram_height}]
+
+# Partitions stand on a 2.16 um grid in x, the pitch of their M5 straps and a
+# whole number of sites and vertical tracks, so that the tile's M5 straps fall
+# on the partition's own strap positions, which its pins keep clear of. In y
+# they stand on 8.64 um, a whole number of rows and horizontal tracks.
+set grid_x 2.16
+set grid_y 8.64
+set column_pitch [expr {floor(($partition_width + $channel) / $grid_x + 1e-6) * $grid_x}]
+set channel [expr {$column_pitch - $partition_width}]
 if {$cluster_width + $pcs_channel > $column_pitch} {
   error "bank group cluster and PCS channel ([expr {$cluster_width + $pcs_channel}] um) exceed the column pitch ($column_pitch um)"
 }
+set side_margin [expr {ceil(($channel / 2 + $edge_strip) / $grid_x - 1e-6) * $grid_x}]
 set width [expr {2 * $side_margin + 4 * $partition_width + 3 * $channel}]
-set height [expr {$edge_strip + $cluster_height + $band + $partition_height + $edge_strip}]
-set sites [expr {int(ceil($width / $site_width))}]
-set rows [expr {int(ceil($height / $row_height))}]
+set cluster_y [expr {ceil($edge_strip / 2.16 - 1e-6) * 2.16}]
+set band_bottom [expr {$cluster_y + $cluster_height}]
+set partition_y [expr {ceil(($band_bottom + $band) / $grid_y - 1e-6) * $grid_y}]
+set height [expr {$partition_y + $partition_height + $edge_strip}]
+set sites [expr {int(ceil($width / $site_width - 1e-6))}]
+set rows [expr {int(ceil($height / $row_height - 1e-6))}]
 if {$rows % 2} {
   incr rows
 }
@@ -47,9 +57,6 @@ source $platform/openRoad/make_tracks.tcl
 set width [expr {$sites * $site_width}]
 set height [expr {$rows * $row_height}]
 
-set partition_y [expr {floor(($height - $edge_strip - $partition_height) / $row_height) * $row_height}]
-set cluster_y [expr {ceil($edge_strip / $row_height) * $row_height}]
-set band_bottom [expr {$cluster_y + $cluster_height}]
 puts [format "tile: %.3f x %.3f um, partitions at y %.2f, band %.2f to %.2f um, column pitch %.2f um" \
   $width $height $partition_y $band_bottom $partition_y $column_pitch]
 
@@ -63,7 +70,7 @@ foreach inst [$block getInsts] {
 set partitions [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $partitions]
 set column_x {}
 foreach inst $partitions {
-  set x [expr {[snap $side_margin $site_width] + [llength $column_x] * $column_pitch}]
+  set x [expr {$side_margin + [llength $column_x] * $column_pitch}]
   lappend column_x $x
   place_inst -name [$inst getName] -location [list $x $partition_y] -orient R0 -status FIXED
 }
@@ -89,7 +96,7 @@ if {[llength $clusters] != 4 || [llength $partitions] != 4} {
 # Left column mirrored so that both columns face the pin channel.
 foreach cluster $clusters x $column_x {
   set right_x [snap [expr {$x + $sram_width + $sram_channel}] $site_width]
-  set upper_y [snap [expr {$cluster_y + $sram_height + $sram_gap}] $row_height]
+  set upper_y [expr {$cluster_y + $sram_row}]
   foreach inst $cluster location [list [list $x $cluster_y MY] [list $x $upper_y MY] [list $right_x $cluster_y R0] [list $right_x $upper_y R0]] {
     lassign $location macro_x macro_y orient
     place_inst -name [$inst getName] -location [list $macro_x $macro_y] -orient $orient -status FIXED
@@ -121,7 +128,8 @@ proc place_over {port_name instance pin_name} {
   set layer [[$box getTechLayer] getName]
   lassign [$inst getLocation] inst_x inst_y
   set x [um [expr {$inst_x + ([$box xMin] + [$box xMax]) / 2}]]
-  place_pin -pin_name $port_name -layer $layer -location [list $x [expr {$height - 0.1}]] -pin_size [list [um [$box dx]] 0.2]
+  set depth [um [$box dy]]
+  place_pin -pin_name $port_name -layer $layer -location [list $x [expr {$height - $depth / 2}]] -pin_size [list [um [$box dx]] $depth]
 }
 
 proc port_names {patterns} {

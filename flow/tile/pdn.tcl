@@ -13,7 +13,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name tile -voltage_domains CORE -pins M9
 add_pdn_stripe -grid tile -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid tile -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 2.7
+# on the partitions' own M5 strap positions, which their pins avoid
+add_pdn_stripe -grid tile -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.08
 add_pdn_stripe -grid tile -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 5.4
 add_pdn_stripe -grid tile -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid tile -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35

@@ -13,7 +13,20 @@ source $platform/setRC.tcl
 set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
 
 # pins left to the placer
-place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 2
+# South pins keep 0.2 um off the M5 straps that reach the die edge, because the
+# straps' rail vias end there and the router cannot clear their line ends.
+set block [ord::get_db_block]
+set exclusions {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5" && [$box yMin] <= 0} {
+        lappend exclusions -exclude bottom:[expr {[um [$box xMin]] - 0.2}]-[expr {[um [$box xMax]] + 0.2}]
+      }
+    }
+  }
+}
+place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 2 {*}$exclusions
 
 # placement
 global_placement -timing_driven -density 0.6
