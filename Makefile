@@ -14,6 +14,7 @@ TILE_FILES := $(call rtl_files,design.json)
 include tools/tools.mk
 -include tools/layout.mk
 -include model/model.mk
+-include tools/checks.mk
 
 # what the layout include provides
 PORT_PLACE_TARGET ?= port-place
@@ -37,6 +38,7 @@ help:
 	@echo "signoff-ci                  sign-off checks that CI runs"
 	@echo "signoff                     every level to GDS, then full sign-off"
 	@echo "model                       protocol models"
+	@echo "own-checks                  flat timing, clocks, SLVT share, outline and reset simulation"
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
 # reruns when the content of its inputs changes and not when their dates do.
