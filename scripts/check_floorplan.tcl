@@ -183,6 +183,36 @@ set utilization [expr {$cell_area / ($core_width * $core_height - $macro_area)}]
 if {$level eq "port"} {
   set setting_ok [expr {[regexp {set utilization ([0-9.]+)} [read [open $root/flow/port/floorplan.tcl]] -> setting] && $setting == $starting_utilization}]
   check utilization_setting $setting_ok "the floorplan starts at [expr {[info exists setting] ? $setting : {no setting}}], target $starting_utilization"
+
+  # The start is the synthesized cell area over the core. The outline is
+  # rounded up to whole sites, so the start may fall short of the target.
+  if {![info exists ::env(FLOORPLAN_NETLIST)]} {
+    puts "open  starting_utilization: no synthesized netlist given (FLOORPLAN_NETLIST)"
+  } else {
+    set netlist [open $::env(FLOORPLAN_NETLIST)]
+    set masters [regexp -all -inline -line {^\s*(\w+_ASAP7_75t_\w+)\s} [read $netlist]]
+    close $netlist
+    set synthesized_area 0.0
+    set missing {}
+    set cells 0
+    foreach {- name} $masters {
+      if {[regexp {^(FILLER|TAPCELL|DECAP)} $name]} {
+        continue
+      }
+      incr cells
+      set master [[ord::get_db] findMaster $name]
+      if {$master eq "NULL"} {
+        lappend missing $name
+        continue
+      }
+      set synthesized_area [expr {$synthesized_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    }
+    set start [expr {$synthesized_area / ($core_width * $core_height)}]
+    check starting_utilization [expr {![llength $missing] && $cells && abs($start - $starting_utilization) <= 0.01}] \
+      [format "%d synthesized cells of %.1f um2 fill %.1f%% of the core, target %.0f%%%s" $cells \
+        $synthesized_area [expr {100 * $start}] [expr {100 * $starting_utilization}] \
+        [expr {[llength $missing] ? ", masters not found: [lsort -unique $missing]" : ""}]]
+  }
   check utilization [expr {$utilization >= $starting_utilization - 0.01 && $utilization <= $starting_utilization + $utilization_growth}] \
     [format "placed cells fill %.1f%% of the core, allowed %.0f%% to %.0f%%" [expr {100 * $utilization}] \
       [expr {100 * ($starting_utilization - 0.01)}] [expr {100 * ($starting_utilization + $utilization_growth)}]]
