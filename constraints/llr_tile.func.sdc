@@ -112,12 +112,10 @@ foreach n $pcs_ports {
     set_false_path -hold -from [get_clocks pcs_clk$n] -to [get_clocks core_clk]
 }
 
-# core_clk into pcs_clkN, once the chains are stitched
-if {[llength $scan_inputs]} {
-    foreach n $pcs_ports {
-        # Scan ports and scan_en are timed on core_clk and reach pcs_clkN registers only through scan cells. Bound them to one core period.
-        set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcs_clk$n]
-        # Asynchronous clocks, so no hold relation exists.
-        set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcs_clk$n]
-    }
+# core_clk into pcs_clkN
+foreach n $pcs_ports {
+    # Inside each partition the transmit FIFO words cross into pcs_clkN, and scan ports and scan_en reach pcs_clkN registers only through scan cells. Bound them to one core period, as the partition does.
+    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcs_clk$n]
+    # Asynchronous clocks, so no hold relation exists.
+    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcs_clk$n]
 }
