@@ -1114,25 +1114,34 @@ Tile outline
      - value
      - basis
    * - bank group cluster, 2 x 16.72 um macros and an 8 um pin channel wide,
-       2 x 42.0 um macros and a 2 um gap tall
-     - 42 by 86 um
+       two 42.0 um macros 45.36 um apart tall
+     - 42 by 87.36 um
      - derived
-   * - column pitch, partition and channel to the next
-     - 90.29 um (78.30 + 11.988, the channel rounded down to whole sites)
+   * - column pitch, partition and channel to the next, a multiple of 2.16 um
+     - 88.56 um (78.30 + 10.26)
      - derived
    * - PCS channel beside the cluster
-     - 30 um (the column pitch leaves 48.8 um beside the 41.44 um cluster)
+     - 30 um (the column pitch leaves 47.1 um beside the 41.44 um cluster)
      - derived
-   * - tile width, 10 um side margins, four partitions and three channels
-     - 369.16 um (368.118 um with the first routed partition, runs tile 1 to 4)
+   * - tile width, 10.80 um side margins, four partitions and three channels
+     - 365.58 um
      - derived
-   * - tile height, north strip 4, partition 156.6, band 55, cluster 86,
-       south strip 4 (um), rounded up to an even number of rows
-     - 305.64 um (305.10 um in runs tile 1 to 4)
+   * - tile height, south strip 4.32, cluster 87.36, band 55.20, partition
+       156.6, north strip 4 (um), rounded up to an even number of rows
+     - 307.80 um
      - derived
    * - tile area
-     - 112,831 um² (112,313 um² in runs tile 1 to 4)
+     - 112,525 um²
      - derived
+
+Partitions stand on a 2.16 um grid in x and an 8.64 um grid in y. In x this
+is the pitch of the partition's M5 straps and a whole number of sites and of
+M1, M3 and M5 tracks, and the tile's M5 straps (10.8 um pitch) are offset to
+fall on the partition's own strap positions, which its north pins avoid. In y
+it is a whole number of rows and of M2, M4 and M6 tracks. SRAMs stand on
+multiples of 2.16 um in y, which puts their M4 pins on tracks. The first
+routed tiles (runs tile 1 to 4) had 368.118 x 305.100 um with 11.988 um
+channels, and needed their macros moved onto tracks after placement.
 
 In each cluster the left column of macros is mirrored so that both columns
 face the shared pin channel, which holds the address, data and hold buffers of
@@ -1176,8 +1185,8 @@ placed macros and partition abstracts checks each column boundary before the
 outline is frozen, and the band grows if one overflows.
 
 The channels between partitions carry the side pins of two partitions (318
-wires) down to the band. A 12 um channel gives 578 vertical tracks at 75% on
-M3, M5 and M7 and is 55% used. The PCS channel carries 522 wires of port N
+wires) down to the band. A 10.26 um channel gives 494 vertical tracks at 75% on
+M3, M5 and M7 and is 64% used. The PCS channel carries 522 wires of port N
 (data, marks, valid, ready, link up, clock and reset) and gives 1,493 tracks at
 75%, 35% used. It is wider than its wiring needs because the column pitch
 sets it, and it also holds the PCS repeaters and hold buffers.
