@@ -30,7 +30,7 @@ tile-groute: $(LAYOUT)/tile/groute.odb
 
 # partition
 $(LAYOUT)/port/floorplan.inputs.sha256: FORCE $(PORT_NETLIST)
-	$(call stamp,flow/settings.tcl flow/port/floorplan.tcl $(PORT_NETLIST) $(PORT_SDC))
+	$(call stamp,flow/settings.tcl flow/port/floorplan.tcl flow/scan_swap.tcl $(PORT_NETLIST) $(PORT_SDC))
 
 $(LAYOUT)/port/floorplan.odb: $(LAYOUT)/port/floorplan.inputs.sha256 $(PORT_NETLIST)
 	$(call pnr,flow/port/floorplan.tcl,$(@D)/floorplan.log)
@@ -43,9 +43,9 @@ $(LAYOUT)/port/pdn.odb: $(LAYOUT)/port/pdn.inputs.sha256 $(LAYOUT)/port/floorpla
 	$(call pnr,flow/port/pdn.tcl,$(@D)/pdn.log)
 
 $(LAYOUT)/port/place.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/port/place.tcl $(PORT_SDC))
+	$(call stamp,flow/settings.tcl flow/port/place.tcl flow/scan_stitch.tcl $(PORT_SDC))
 
-$(LAYOUT)/port/place.odb $(LAYOUT)/port/place.def $(LAYOUT)/port/place.v &: $(LAYOUT)/port/place.inputs.sha256 $(LAYOUT)/port/pdn.odb
+$(LAYOUT)/port/place.odb $(LAYOUT)/port/place.def $(LAYOUT)/port/place.v $(LAYOUT)/port/scan_chains.tsv &: $(LAYOUT)/port/place.inputs.sha256 $(LAYOUT)/port/pdn.odb
 	$(call pnr,flow/port/place.tcl,$(@D)/place.log)
 	grep -E '^(placed:|Design area|tns|wns)' $(@D)/place.log
 	$(call picture,$(@D)/place.def,$(@D)/place.png)
@@ -61,7 +61,7 @@ $(PORT_ABSTRACT) &: $(LAYOUT)/port/abstract.inputs.sha256 $(PORT_ABSTRACT_SOURCE
 
 # tile
 $(LAYOUT)/tile/floorplan.inputs.sha256: FORCE $(TILE_NETLIST)
-	$(call stamp,flow/settings.tcl flow/tile/floorplan.tcl $(TILE_NETLIST) $(TILE_SDC))
+	$(call stamp,flow/settings.tcl flow/tile/floorplan.tcl flow/scan_swap.tcl $(TILE_NETLIST) $(TILE_SDC))
 
 $(LAYOUT)/tile/floorplan.odb: $(LAYOUT)/tile/floorplan.inputs.sha256 $(TILE_NETLIST) $(PORT_ABSTRACT)
 	$(call pnr,flow/tile/floorplan.tcl,$(@D)/floorplan.log)
@@ -74,9 +74,9 @@ $(LAYOUT)/tile/pdn.odb: $(LAYOUT)/tile/pdn.inputs.sha256 $(LAYOUT)/tile/floorpla
 	$(call pnr,flow/tile/pdn.tcl,$(@D)/pdn.log)
 
 $(LAYOUT)/tile/place.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/tile/place.tcl $(TILE_SDC))
+	$(call stamp,flow/settings.tcl flow/tile/place.tcl flow/scan_stitch.tcl $(TILE_SDC) $(LAYOUT)/port/scan_chains.tsv)
 
-$(LAYOUT)/tile/place.odb $(LAYOUT)/tile/place.def &: $(LAYOUT)/tile/place.inputs.sha256 $(LAYOUT)/tile/pdn.odb $(LAYOUT)/port/llr_port_tt.power
+$(LAYOUT)/tile/place.odb $(LAYOUT)/tile/place.def $(LAYOUT)/tile/scan_chains.tsv &: $(LAYOUT)/tile/place.inputs.sha256 $(LAYOUT)/tile/pdn.odb $(LAYOUT)/port/llr_port_tt.power $(LAYOUT)/port/scan_chains.tsv
 	$(call pnr,flow/tile/place.tcl,$(@D)/place.log)
 	grep -E '^(placed:|Design area|tns|wns)' $(@D)/place.log
 	$(call picture,$(@D)/place.def,$(@D)/place.png,$(LAYOUT)/port/llr_port.lef)

@@ -48,3 +48,29 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4 > $(4) 2>&1 || {
 
 # the kit's cell models, for netlist simulation
 KIT_VERILOG_DIR := $(FLOW_HOME)/platforms/asap7/verilog
+
+# scan shift through every chain of a placed level, on the kit's cell models without their timing
+SCAN_CELL_MODELS := $(addprefix $(KIT_VERILOG_DIR)/stdcell/,asap7sc7p5t_INVBUF_RVT_TT_201020.v \
+  asap7sc7p5t_SIMPLE_RVT_TT_201020.v asap7sc7p5t_AO_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v \
+  asap7sc7p5t_SEQ_RVT_TT_220101.v empty.v)
+SCAN_SHIFT_SEED ?= 1
+SCAN_SHIFT_DIR := $(BUILD)/scan_shift
+SCAN_SHIFT_PORT_NETLIST ?= $(BUILD)/port/place.v
+SCAN_SHIFT_TILE_NETLIST ?= $(BUILD)/tile/place.v
+
+# $(call scan_shift,FOLDER); the folder holds the testbench, the netlist copies and files.f
+scan_shift = poppy sim -nospecify $(addprefix -v ,$(SCAN_CELL_MODELS)) -f $(1)/files.f --top tb \
+  --seed $(SCAN_SHIFT_SEED) --threads 4 > $(1)/sim.log 2>&1 || { tail -n 30 $(1)/sim.log; false; }; \
+  grep -E '^(chain|scan shift:) ' $(1)/sim.log; grep -qE '^scan shift: ([0-9]+) of \1 chains passed$$' $(1)/sim.log
+
+.PHONY: scan-shift-port scan-shift-tile
+
+scan-shift-port:
+	python3 scripts/scan_shift.py --top llr_port --netlist $(SCAN_SHIFT_PORT_NETLIST) \
+	  --chains $(BUILD)/port/scan_chains.tsv --out $(SCAN_SHIFT_DIR)/port --seed $(SCAN_SHIFT_SEED)
+	$(call scan_shift,$(SCAN_SHIFT_DIR)/port)
+
+scan-shift-tile:
+	python3 scripts/scan_shift.py --top llr_tile --netlist $(SCAN_SHIFT_TILE_NETLIST) --netlist $(SCAN_SHIFT_PORT_NETLIST) \
+	  --chains $(BUILD)/tile/scan_chains.tsv --model tb/fakeram_256x64.sv --out $(SCAN_SHIFT_DIR)/tile --seed $(SCAN_SHIFT_SEED)
+	$(call scan_shift,$(SCAN_SHIFT_DIR)/tile)
