@@ -34,6 +34,8 @@ help:
 	@echo "place-partition             partition flow through global placement"
 	@echo "equiv-port                  placed partition netlist against the RTL"
 	@echo "check-floorplan             placed partition against the floorplan targets"
+	@echo "scan-shift-port             scan shift through every chain of the placed partition"
+	@echo "scan-shift-tile             scan shift through every chain of the placed tile"
 	@echo "check                       the test command that CI runs"
 	@echo "signoff-ci                  sign-off checks that CI runs"
 	@echo "signoff                     every level to GDS, then full sign-off"

@@ -7,7 +7,7 @@ create_clock -name pcs_clk -period $shift_period [get_ports pcs_clk]
 set_clock_uncertainty -setup 300.0 [all_clocks]
 set_clock_uncertainty -hold 8.0 [all_clocks]
 
-# Shift holds scan_en high. Before the chains are stitched the partition has no such pin.
+# Shift holds scan_en high. The synthesized netlist has no such pin, since scan comes with the floorplan.
 set scan_enable [get_ports -quiet scan_en]
 if {[llength $scan_enable]} {
     set_case_analysis 1 $scan_enable
@@ -43,7 +43,8 @@ set_input_delay {*}$pcs_outside -min 0.0 $pcs_inputs
 set_output_delay {*}$pcs_outside -max $port_delay $pcs_outputs
 set_output_delay {*}$pcs_outside -min 0.0 $pcs_outputs
 
-# scan chains, each in one clock domain
+# scan chains
+# Each chain stays in one clock, and both clock pins are driven from the test controller, so each chain port is timed against both.
 set scan_inputs [get_ports -quiet scan_in*]
 set scan_outputs [get_ports -quiet scan_out*]
 foreach outside [list $core_outside $pcs_outside] {

@@ -979,45 +979,103 @@ Scan
 ====
 
 The design has full scan. Each flop is a scan flop with synchronous reset.
-Chains stay within one clock domain and one level and hold at most about 1,500
-flops each. ``scan_en`` drives the test enable of all clock gates, and gated
-branches shift with the rest. No chain ends on the first stage of a
-synchronizer. The partitions bring their chains to their own ``scan_in`` and
-``scan_out`` pins, and the top connects them to the tile's pins. Scan ports
-are added after synthesis.
+Chains stay within one clock domain and one level and hold at most 1,500
+flops each. ``scan_en`` drives the test enable of every scan flop and of all
+clock gates, and gated branches shift with the rest. The partitions bring
+their chains to their own ``scan_inN`` and ``scan_outN`` pins, and the top
+connects each of them to a pair of tile pins. The tile's own flops form chains
+of their own. Scan ports are added after synthesis.
+
+Synthesis maps every register to a ``DFFHQNx1`` to ``DFFHQNx3``. At the end of
+the floorplan stage each one is replaced by the ``SDFHx1`` to ``SDFHx3`` of the
+same drive, under the same name and on the same nets. Both cells drive only
+``QN``, so function and polarity are unchanged. In the chain each ``QN`` feeds
+the next ``SI`` directly, so a chain of *n* flops delivers its data inverted
+when *n* is odd. The ``scan_en`` port and the chain ports are created in the
+same stage.
+
+The chains are stitched after the first global placement. The flops of each
+clock are ordered by placed row, alternating direction from row to row, and cut
+into equal parts. The second stage of each synchronizer (``llr_sync``, also
+inside ``llr_reset_sync``) is placed in the chain directly after its first
+stage, so that no chain ends on a first stage and the first stage feeds only
+its second stage in both modes. Each chain ends in a buffer that drives its
+``scan_out`` pin. ``scan_en`` gets a buffer tree built by location from
+``BUFx4`` cells with at most 16 loads each, and the placer's repair leaves the
+net alone until then.
+
+``scan_en`` is 1 in ``shift``. In ``func`` it is left free and timed as an
+input at 30% of the period, like the chain ports, so the scan enable and the
+serial inputs are timed at the functional clock. The equivalence proof and
+sign-off compare functional mode with ``scan_en`` held at 0.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 16 14 36
 
    * - domain
      - flops
      - chains
-     - basis
+     - flops per chain
    * - partition ``core_clk``
-     - 6,400
-     - 5
-     - estimate
+     - 10,215
+     - 7
+     - 1,459 or 1,460
    * - partition ``pcs_clk``
-     - 2,600
+     - 2,640
      - 2
-     - estimate
+     - 1,320
+   * - tile, partition chains
+     - 4 x 12,855
+     - 36
+     - as in the partition
    * - tile ``core_clk``
-     - 3,500
+     - 3,317
      - 3
-     - estimate
+     - 1,105 or 1,106
    * - tile ``cfg_clk``
-     - 110
+     - 82
      - 1
-     - estimate
+     - 82
    * - tile ``pcs_clkN`` (reset synchronizer)
      - 2 each
      - 1 each, 4 in all
-     - estimate
+     - 2
    * - tile total
+     - 54,827
+     - 44
      -
-     - 36
-     - estimate, 4 x 7 + 8
+
+The figures come from the placements with scan, runs port 5 and tile 5. Chains
+are numbered in the order of the list above. At the tile, ``scan_in0`` to
+``scan_in35`` reach partition ``u_port0`` to ``u_port3`` (nine each, in the
+partition's own order), and ``scan_in36`` to ``scan_in43`` are the tile's own
+chains in the order ``cfg_clk``, ``core_clk``, ``pcs_clk0`` to ``pcs_clk3``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 14 40
+
+   * - level
+     - pins
+     - layer
+     - place
+   * - partition
+     - ``scan_en``, ``scan_in0`` to ``scan_in8``, ``scan_out0`` to ``scan_out8``
+     - M4
+     - west edge, lower half (2.0 to 83.1 um in run port 5)
+   * - tile
+     - ``scan_en``, ``scan_in0`` to ``scan_in43``, ``scan_out0`` to
+       ``scan_out43``
+     - M4
+     - west edge, along the band (92.1 to 143.0 um in run tile 5)
+
+The chain pins go on the edge that the pin plan gives ``scan_en``, each on the
+free M4 track nearest to the end of its chain. Every chain is checked by a
+shift simulation of the placed netlist (``scan_shift.py``), which shifts a
+random pattern through each chain for its length plus 64 cycles and compares
+every bit at ``scan_out``, and by the floorplan check, which traces each chain
+and its clock in the placed layout.
 
 Floorplan
 =========
@@ -1042,26 +1100,36 @@ Partition outline
      - value
      - basis
    * - cells
-     - 44,473
-     - synthesis of commit 983bafa (the requirement's estimate was 27,000)
+     - 44,251
+     - synthesis of commit 0e4e2c4 (the requirement's estimate was 27,000)
    * - of which registers
-     - 12,854
-     - synthesis of commit 983bafa
+     - 12,855
+     - synthesis of commit 0e4e2c4
    * - cell area
-     - 7,072.9 um²
-     - synthesis of commit 983bafa, before scan
+     - 7,063.8 um²
+     - synthesis of commit 0e4e2c4, before scan
+   * - cell area with every flop at the size of its scan twin
+     - 8,001.0 um²
+     - derived
    * - core area at 58% utilization
-     - 12,195 um²
+     - 13,795 um²
      - derived
    * - outline, 1:2 tall, rounded up to 5 sites by 2 rows
-     - 78.30 by 156.60 um (1,450 sites, 580 rows)
-     - derived, used by run port 3
+     - 83.16 by 166.32 um (1,540 sites, 616 rows), 57.8% utilization
+     - derived, used by run port 5
+   * - utilization after placement, with the ``scan_en`` tree and repair
+     - 60.0%
+     - run port 5
    * - narrowest outline that the south pins allow
      - 47.1 um
      - derived
 
 The outline is computed from the synthesized cell area at 58% utilization and
-a height of twice the width, and is fixed at RTL freeze. A width in multiples
+a height of twice the width, and is fixed at RTL freeze. Each flop is counted
+at the size of the scan flop that replaces it in the floorplan stage, because
+``SDFHx1`` is 0.27 um wider than ``DFFHQNx1`` and the 12,855 flops add
+937 um², 13% of the synthesized area. Placement then starts at 58% of the
+cells that are actually placed. A width in multiples
 of 5 sites (0.27 um) makes the height an exact number of rows. The south edge
 sets a lower bound on the width. At two-track spacing M3 and M5 give
 1 / (2 x 0.036) + 1 / (2 x 0.048) = 24.3 slots per um, so its 1,047 pins need
@@ -1082,24 +1150,24 @@ Partition pins
    * - north
      - ``xbar_tx_*`` (277), ``xbar_rx_*`` (270)
      - 547
-     - 1,903 on M3 and M5
-     - 29%
+     - 2,021 on M3 and M5
+     - 27%
    * - south
      - ``pcs_rx_*`` (260), ``pcs_tx_*`` (260), ``store_*`` (525),
        ``core_clk`` at the middle and ``pcs_clk`` beside it
      - 1,047
-     - 1,903 on M3 and M5
-     - 55%
+     - 2,021 on M3 and M5
+     - 52%
    * - east and west, lower halves
      - ``cfg_*`` (157), ``free_total`` (96), ``csr_*`` (45), ``port_run``,
        ``port_idle``, ``fifo_busy``, ``core_rst_n``, ``pcs_rst_n``, ``scan_*``
-       (15, estimate)
-     - 318
-     - 2,852 on M4 and M6
+       (19, on the west edge)
+     - 322
+     - 3,026 on M4 and M6
      - 11%
 
 Slots are counted at two-track spacing, M3 0.072 um, M4 and M5 0.096 um and M6
-0.128 um, over the 78.30 um edges and the lower 78 um of the side edges. On the
+0.128 um, over the 83.16 um edges and the lower 83 um of the side edges. On the
 south edge the PCS pins sit toward the east end, above the port's PCS
 channel, and the store pins on the rest.
 
@@ -1118,20 +1186,20 @@ Tile outline
      - 42 by 87.36 um
      - derived
    * - column pitch, partition and channel to the next, a multiple of 2.16 um
-     - 88.56 um (78.30 + 10.26)
+     - 95.04 um (83.16 + 11.88)
      - derived
    * - PCS channel beside the cluster
-     - 30 um (the column pitch leaves 47.1 um beside the 41.44 um cluster)
+     - 30 um (the column pitch leaves 53.6 um beside the 41.44 um cluster)
      - derived
    * - tile width, 10.80 um side margins, four partitions and three channels
-     - 365.58 um
+     - 389.88 um
      - derived
    * - tile height, south strip 4.32, cluster 87.36, band 55.20, partition
-       156.6, north strip 4 (um), rounded up to an even number of rows
-     - 307.80 um
+       166.32, north strip 4 (um), rounded up to an even number of rows
+     - 317.52 um
      - derived
    * - tile area
-     - 112,525 um²
+     - 123,795 um²
      - derived
 
 Partitions stand on a 2.16 um grid in x and an 8.64 um grid in y. In x this
@@ -1141,7 +1209,8 @@ fall on the partition's own strap positions, which its north pins avoid. In y
 it is a whole number of rows and of M2, M4 and M6 tracks. SRAMs stand on
 multiples of 2.16 um in y, which puts their M4 pins on tracks. The first
 routed tiles (runs tile 1 to 4) had 368.118 x 305.100 um with 11.988 um
-channels, and needed their macros moved onto tracks after placement.
+channels, before scan, and needed their macros moved onto tracks after
+placement.
 
 In each cluster the left column of macros is mirrored so that both columns
 face the shared pin channel, which holds the address, data and hold buffers of
@@ -1184,9 +1253,9 @@ wires, the band's supply straps and overflow. A global route of the tile with
 placed macros and partition abstracts checks each column boundary before the
 outline is frozen, and the band grows if one overflows.
 
-The channels between partitions carry the side pins of two partitions (318
-wires) down to the band. A 10.26 um channel gives 494 vertical tracks at 75% on
-M3, M5 and M7 and is 64% used. The PCS channel carries 522 wires of port N
+The channels between partitions carry the side pins of two partitions (322
+wires) down to the band. An 11.88 um channel gives 572 vertical tracks at 75% on
+M3, M5 and M7 and is 56% used. The PCS channel carries 522 wires of port N
 (data, marks, valid, ready, link up, clock and reset) and gives 1,493 tracks at
 75%, 35% used. It is wider than its wiring needs because the column pitch
 sets it, and it also holds the PCS repeaters and hold buffers.
@@ -1217,10 +1286,10 @@ Tile pins
      - 40%
    * - west, along the band
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` (84),
-       ``scan_en``, ``scan_in`` and ``scan_out`` (72, estimate)
-     - 161
+       ``scan_en``, ``scan_inN`` and ``scan_outN`` (88)
+     - 177
      - 1,002 over 55 um on M4 and M6
-     - 16%
+     - 18%
    * - east
      - none
      - 0

@@ -170,6 +170,53 @@ proc write_bump_sources {net_name layer_name pitch offset volts file} {
   close $points
 }
 
+# scan
+set max_chain_flops 1500
+set scan_buffer BUFx4_ASAP7_75t_R
+set scan_en_fanout 16
+
+# Every plain flop is a DFFHQN, whose scan twin SDFH of the same drive has the same QN output.
+proc scan_twin {master_name} {
+  if {[regexp {^DFFHQNx(\d)_(ASAP7_75t_\w+)$} $master_name -> drive suffix]} {
+    return SDFHx${drive}_$suffix
+  }
+  return ""
+}
+
+proc is_flop {inst} {
+  return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]
+}
+
+# first stage of an llr_sync, including the one inside llr_reset_sync; the database escapes brackets
+proc is_sync_first_stage {name} {
+  return [regexp {\.stage1(\[\d+\])?(\$|$)} [string map {\\ ""} $name]]
+}
+
+# The port that clocks a net, traced back through clock gates and buffers.
+proc clock_root {net} {
+  for {set depth 0} {$net ne "NULL" && $depth < 16} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      break
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set iterm [$driver findITerm $input]
+    if {$iterm eq "NULL"} {
+      break
+    }
+    set net [$iterm getNet]
+  }
+  return none
+}
+
 # Constraints must name only what exists, and must leave no endpoint untimed.
 # Both kinds of gap are only warnings in the timer, so the flow stops on them.
 proc read_sdc_strict {file} {

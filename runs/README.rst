@@ -101,10 +101,32 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 7,689.4
      - 63.2%
      - Second whole sign-off of the port partition
+   * - port 5
+     - placed, with scan
+     - 0.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 8,293.3
+     - 60.0%
+     - Scan insertion
+   * - tile 5
+     - placed, with scan
+     - 0.0
+     - 0
+     - not timed
+     - not routed
+     - not routed
+     - 5,629.3
+     - 10.1%
+     - Scan insertion
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
 the scripts of their records. Port 3 was made from commit 983bafa and port 4 from commit a3b60b9 (RTL of
-571dc57).
+571dc57). Port 5 and tile 5 were made from commit 0e4e2c4 with the scan flow
+added, and their slacks are the placement's own, on estimated wires with ideal
+clocks.
 
 Synthesis runs are recorded in "Trial synthesis and table depth".

@@ -49,5 +49,32 @@ holds stand-in partitions. All passed but the channel width, a real miss of that
    FAIL  channels: widest channel between partitions 12.04 um, limit 12.0
 
 Not exercised by a faulty input: the aspect ratio, utilization, corner keep-out, layer and
-supply-layer checks, the SRAM and partition orientation checks, and a chain that ends on a
-synchronizer's first stage.
+supply-layer checks, and the SRAM and partition orientation checks.
+
+Chains with scan
+----------------
+
+Once scan was inserted (runs port 5 and tile 5, record "Scan insertion"), the check passed on
+both placements, after two changes to its chain trace. Its test for a synchronizer's first stage
+had matched any name containing ``stage1``, which includes the transmit stamp pipeline's
+``u_tx_stamp.stage1_*`` registers, and now matches only ``stage1`` or ``stage1[N]`` as the last
+part of the name. At the tile, the walk now goes through a partition from its ``scan_inN`` pin to
+its ``scan_outN`` pin, and follows up to 64 buffers on a net, because repair splits the wires from
+the tile's west edge to the far partitions into more than the 8 that the walk had allowed.
+
+Two faulty copies were written from the placed databases by a scratch script. In the partition
+copy, the second stage of ``u_rx_fifo.u_write_to_read`` bit 0 was cut from the chain and the
+first stage was joined to the output buffer of ``scan_out7``. In the tile copy, partition pin
+``u_port1/scan_out3`` was left unconnected. Both failed with exit code 1:
+
+::
+
+   FAIL  chains: 9 chains: {scan_in3 ends on synchronizer stage u_rx_fifo.u_write_to_read.stage1\[0\]$_DFF_P_} {scan_in7 reaches no scan output}
+   FAIL  full_scan: 12300 of 12855 flops on chains, 0 not scan flops
+   floorplan check of port (/tmp/chain_fault/port_stage1_end.def): 12 passed, 2 failed
+
+   FAIL  chains: 44 chains: {scan_in12 reaches no scan output}
+   floorplan check of tile (/tmp/chain_fault/tile_partition_cut.def): 13 passed, 1 failed
+
+The tile copy first stopped on a Tcl error at the unconnected pin, which counted as a failure
+but named no fault. The walk now ends there as a chain without a scan output.

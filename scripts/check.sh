@@ -33,6 +33,7 @@ step place-port make place-partition
 step equiv-port make equiv-port
 step early-port make signoff-early-port
 step floorplan-port make check-floorplan
+step scan-shift-port make scan-shift-port
 
 # tile from its synthesized netlist
 step synth-tile make synth-tile

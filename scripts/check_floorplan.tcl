@@ -350,9 +350,13 @@ proc clock_root {inst} {
 }
 
 # From a net, the next scan input pin or scan output port, through buffers and inverters.
+# A tile chain crosses the tile to its partition on a long wire, which repair splits into many buffers.
 proc next_link {net} {
+  if {$net eq "NULL"} {
+    return [list none {}]
+  }
   set frontier [list $net]
-  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
     set following {}
     foreach net $frontier {
       foreach bterm [$net getBTerms] {
@@ -366,6 +370,9 @@ proc next_link {net} {
         set pin [[$iterm getMTerm] getName]
         if {$pin eq "SI" && [is_flop $inst]} {
           return [list flop $inst]
+        }
+        if {[[$inst getMaster] isBlock] && [regexp {^scan_in(\d+)$} $pin -> chain]} {
+          return [list partition [list $inst $chain]]
         }
         if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
           lappend following [output_net $inst]
@@ -387,7 +394,15 @@ if {![llength $scan_inputs]} {
     set flops {}
     set domains {}
     lassign [next_link [$bterm getNet]] kind item
-    while {$kind eq "flop" && [llength $flops] <= 100000} {
+    set partitions {}
+    while {$kind in {flop partition} && [llength $flops] <= 100000} {
+      if {$kind eq "partition"} {
+        # A partition's chain is checked at its own level, so the walk goes on from its scan output.
+        lassign $item inst chain
+        lappend partitions "[$inst getName] chain $chain"
+        lassign [next_link [[$inst findITerm scan_out$chain] getNet]] kind item
+        continue
+      }
       lappend flops $item
       lappend domains [clock_root $item]
       lassign [next_link [output_net $item]] kind item
@@ -403,10 +418,17 @@ if {![llength $scan_inputs]} {
     if {[llength $domains] > 1} {
       lappend faults "$name spans clocks $domains"
     }
-    if {[llength $flops] && [string match *stage1* [[lindex $flops end] getName]]} {
+    if {[llength $flops] && [regexp {\.stage1(\[\d+\])?(\$|$)} [string map {\\ ""} [[lindex $flops end] getName]]]} {
       lappend faults "$name ends on synchronizer stage [[lindex $flops end] getName]"
     }
-    puts "      chain $name: [llength $flops] flops on $domains, ends at $item"
+    if {[llength $partitions] && [llength $flops]} {
+      lappend faults "$name mixes partition and tile flops"
+    }
+    if {[llength $partitions]} {
+      puts "      chain $name: through $partitions, ends at $item"
+    } else {
+      puts "      chain $name: [llength $flops] flops on $domains, ends at $item"
+    }
   }
   set flop_count 0
   set plain {}

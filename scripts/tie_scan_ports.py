@@ -2,7 +2,7 @@
 import re
 import sys
 
-SCAN_PORTS = ("scan_en", "scan_in", "scan_out")
+SCAN_PORT = re.compile(r"scan_en|scan_in\d*|scan_out\d*")
 
 source, target = sys.argv[1:3]
 text = open(source).read()
@@ -11,7 +11,7 @@ module = re.search(r"\bmodule\s+\S+\s*\(([^;]*)\);", text)
 if not module:
     sys.exit(f"{source}: no module header")
 ports = [port.strip() for port in module.group(1).split(",")]
-kept = [port for port in ports if port not in SCAN_PORTS]
+kept = [port for port in ports if not SCAN_PORT.fullmatch(port)]
 header = module.group(0).replace(module.group(1), ",\n    ".join(kept))
 text = text[:module.start()] + header + text[module.end():]
 
@@ -29,7 +29,7 @@ def to_wire(match):
     return f" wire {width + ' ' if width else ''}{name};"
 
 
-text, count = re.subn(r"^\s*(input|output)\s*(\[[^\]]*\])?\s*(scan_en|scan_in|scan_out)\s*;",
+text, count = re.subn(r"^\s*(input|output)\s*(\[[^\]]*\])?\s*(scan_en|scan_in\d*|scan_out\d*)\s*;",
                       to_wire, text, flags=re.M)
 if count != len(ports) - len(kept):
     sys.exit(f"{source}: {len(ports) - len(kept)} scan ports in the header, {count} declared")

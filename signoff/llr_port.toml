@@ -95,6 +95,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
 
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into chains after the first placement"
+
 # clock-crossing FIFOs
 [[crossing]]
 scheme = "synchroniser"

@@ -23,6 +23,13 @@ lef = "build/port/llr_port.lef"
 gds = "build/port/final.gds"
 lib = { slow = "build/port/llr_port_ss.lib", typical = "build/port/llr_port_tt.lib", fast = "build/port/llr_port_ff.lib" }
 
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops at the floorplan and are stitched into chains after the first placement, the partitions' chains to tile ports"
+
 # resets
 [[crossing]]
 scheme = "other"

@@ -8,11 +8,17 @@ link_design llr_port
 read_sdc $::env(PORT_SDC)
 set_dont_use $dont_use
 
-# core size from the synthesized cell area
+# Core size from the synthesized cell area, with each flop taken at the size of the
+# scan twin that replaces it below, so that placement starts at the planned utilization.
+set db [ord::get_db]
 set block [ord::get_db_block]
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  set twin [scan_twin [$master getName]]
+  if {$twin ne ""} {
+    set master [$db findMaster $twin]
+  }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization 0.58
@@ -43,5 +49,7 @@ puts [format "floorplan: cell area %.1f um2, south pins %d need %.1f um, core %.
 
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
+
+source $root/flow/scan_swap.tcl
 
 write_db $out/floorplan.odb

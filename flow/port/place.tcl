@@ -5,7 +5,6 @@ read_technology
 read_corner_libraries ss
 read_db $out/pdn.odb
 read_sdc_strict $::env(PORT_SDC)
-check_constraints
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $port_signal_layers -clock $port_clock_layers
@@ -68,6 +67,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance
 
 # placement
 global_placement -timing_driven -routability_driven -density 0.68
+
+# Scan inputs and outputs are unconnected until the chains are stitched.
+source $root/flow/scan_stitch.tcl
+check_constraints
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -159,5 +159,7 @@ set_io_pin_constraint -pin_names [port_names {reg_* cfg_clk cfg_rst_n core_rst_n
 # taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell -halo_width_x 1.0 -halo_width_y 1.0
 
+source $root/flow/scan_swap.tcl
+
 write_db $out/floorplan.odb
 write_def $out/floorplan.def

@@ -7,7 +7,6 @@ read_corner_libraries ss
 read_liberty $build/port/llr_port_ss.lib
 read_db $out/pdn.odb
 read_sdc_strict $::env(TILE_SDC)
-check_constraints
 set_dont_use $dont_use
 source $platform/setRC.tcl
 set_routing_layers -signal $tile_signal_layers -clock $tile_clock_layers
@@ -30,6 +29,10 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance
 
 # placement
 global_placement -timing_driven -density 0.6
+
+# Scan inputs and outputs are unconnected until the chains are stitched.
+source $root/flow/scan_stitch.tcl
+check_constraints
 estimate_parasitics -placement
 repair_design
 detailed_placement
