@@ -205,9 +205,10 @@ by reading and ran nothing. Each result names the run and commit that produced i
      - Testbench run corrupting header lengths and dropping words in mid-
        packet, checking that only the hit packet is replayed, and a run with
        payload words shaped like control words.
-     - Bench ``errors`` corrupts headers and drops words on every port. At
-       commit 8dd470a the run fails on a transmit stall of port 2 that is
-       listed in ``signoff/pending``.
+     - Bench ``errors`` corrupts headers and drops words on every port. It
+       passes at both levels with the testbench change of the record
+       "Transmit stall in the error run", where the stall of port 2 at commit
+       8dd470a is traced to the bench and not to the design.
    * - R2-3
      - medium
      - The loop from a packet's first word to a trusted acknowledge is 340

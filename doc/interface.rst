@@ -1010,6 +1010,13 @@ Resets at the ports
      - A request sampled in the first cycle after the release starts once
        the core side's done level of any aborted access has cleared.
 
+The outputs take the values in the table within 4 cycles of the reset's own
+clock after the pin is asserted (two synchronizer stages, the output register
+and, on a gated port, the gate opening). Before that, after power-up, they
+hold whatever the registers started with, so the far end takes no PCS word
+while ``pcsN_rst_n`` is low and the switch core takes no transfer while
+``core_rst_n`` is low.
+
 An access in progress when the core reset is asserted is performed again
 after the release, against reset values, if the requester still holds
 ``reg_req``. An answer already given is masked while the core domain is in

@@ -694,6 +694,14 @@ accepted and no NAK is outstanding, so the totals it carries cannot include a
 packet that go-back-N will make the receiver drop and accept again. A
 replayed packet is thus counted once.
 
+Transmit credit is therefore refreshed only while the receive direction is in
+order. When it keeps losing packets, for example because the switch core
+holds ``xbar_rx_ready`` at 0 longer than the receive FIFO absorbs, again and
+again, a NAK is nearly always outstanding when an FC word arrives, and every
+FC word is ignored. The port then sends on the credit last advertised and
+stops taking packets on a VL whose credit is used up. It resumes with the
+first FC word that arrives after the receive direction is back in order.
+
 Because occupied blocks survive INIT, a port does not advertise buffer space
 that the switch core still holds. After a core reset the delivered counts are
 0, and block-free returns for packets delivered before the reset must not be

@@ -130,3 +130,6 @@ added, and their slacks are the placement's own, on estimated wires with ideal
 clocks.
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
+
+Bench and gate-level simulation faults are recorded in "Transmit stall in the error run" and
+"Far-end CRC error in gate-level model cases", and the first mutant runs in "First mutant runs".

@@ -57,6 +57,7 @@ package llr_bench;
   int sink_hold_cycles[4];
   int sink_stall_percent[4];
   int sink_long_stall_percent[4];
+  int sink_stall_cycles[4];
   int sink_last_id[4];
   int sink_open_words[4];
   int sink_blocks[4][8];
@@ -84,6 +85,9 @@ package llr_bench;
   bit watch_first[4];
   int tx_init_words[4];
   real tx_init_ns[4][$];
+
+  // time from the last data word into the tile to each stand-alone ACK out
+  real ack_after_rx_ns[4][$];
 
   // replay latency, one entry per placed nak
   bit sweep_enable[4];

@@ -53,6 +53,9 @@ module llr_link_partner #(
   int tx_packets_seen;
   bit in_open;
 
+  // last data word driven toward the tile
+  real last_rx_data_ns;
+
   // last words of new packets, for the round trip
   logic [11:0] eop_seq[$];
   real eop_ns[$];
@@ -186,6 +189,7 @@ module llr_link_partner #(
       end
       if (tx_kind == TYPE_ACK) begin
         tx_ack_words[PORT]++;
+        ack_after_rx_ns[PORT].push_back(now - last_rx_data_ns);
       end
       if (tx_kind == TYPE_FC) begin
         tx_fc_words[PORT]++;
@@ -498,6 +502,9 @@ module llr_link_partner #(
     end else if (in_line.size() > 0 && in_line[0].due <= cycle) begin
       entry = in_line.pop_front();
       in_open = !entry.eop;
+      if (word_type(entry.data) == TYPE_DATA || !entry.sop) begin
+        last_rx_data_ns = $realtime;
+      end
       if (entry.sop && word_flag(entry.data) && word_type(entry.data) inside {TYPE_DATA, TYPE_ACK}) begin
         measure_round_trip(word_ack(entry.data));
       end

@@ -225,11 +225,13 @@ module llr_tile_tb;
       .free_count (xbar_rx_free_count[p])
     );
 
+    // The line takes no word while the pcs reset pin is low. Until the reset
+    // has reached the port register, the word there is left from power-up.
     llr_link_partner #(.PORT(p)) u_partner (
       .pcs_clk  (pcs_clk[p]),
       .link_up  (link_up[p]),
       .tx_data  (pcs_tx_data[p]),
-      .tx_valid (pcs_tx_valid[p]),
+      .tx_valid (pcs_tx_valid[p] & pcs_rst_n[p]),
       .tx_sop   (pcs_tx_sop[p]),
       .tx_eop   (pcs_tx_eop[p]),
       .tx_ready (pcs_tx_ready[p]),
@@ -551,7 +553,7 @@ module llr_tile_tb;
     #400.0;
     for (int p = 0; p < 4; p++) begin
       if (mask[p]) begin
-        expect_read(port_status(p, TABLE), 32'h0000_003F, 32'h0);
+        expect_read(port_status(p, TABLE), 32'h03FF_003F, 32'h0);
       end
     end
   endtask
@@ -768,6 +770,9 @@ module llr_tile_tb;
              events, worst, decision_bound);
     $display("FIGURE replay_excess_ns %0.2f", worst);
     drain_and_check(4'hF, 3000.0);
+    for (int p = 0; p < 4; p++) begin
+      check_replay_causes(p);
+    end
   endtask
 
   // errors on the line in both directions
@@ -809,9 +814,12 @@ module llr_tile_tb;
     end
     #12000.0;
 
+    // Long switch-core stalls end with the burst. While they overflow the
+    // receive FIFO, no FC word is applied and transmit credit cannot recover.
     // Every port gets one corrupted packet each way, so the counter checks
     // below do not rest on the random draw.
     for (int p = 0; p < 4; p++) begin
+      sink_long_stall_percent[p] = 0;
       faults[p] = new();
       faults[p].in_corrupt_data = 100;
       faults[p].out_corrupt_data = 100;
@@ -827,6 +835,12 @@ module llr_tile_tb;
       end
     end while (!done && $realtime - start < 8000.0);
     if (!done) fail("a port had no packet to corrupt in 8000 ns");
+
+    // a port that found no packet must not corrupt its replays from here on
+    for (int p = 0; p < 4; p++) begin
+      faults[p].in_corrupt_data = 0;
+      faults[p].out_corrupt_data = 0;
+    end
     drain_and_check(4'hF, 8000.0);
 
     // a lone packet lost on the line, found only by the tile's replay timer
@@ -871,6 +885,23 @@ module llr_tile_tb;
     register_read(port_status(0, TIMEOUTS), rdata);
     $display("port 0 TIMEOUTS %0d", rdata);
     if (rdata == 0) fail("port 0 counted no replay timeout");
+    for (int p = 0; p < 4; p++) begin
+      check_replay_causes(p);
+    end
+  endtask
+
+  // Without an INIT that completes with entries left, each replay comes from
+  // a NAK received or from the replay timer, and a NAK starts at most one.
+  task automatic check_replay_causes(int p);
+    logic [31:0] replays;
+    logic [31:0] naks;
+    logic [31:0] timeouts;
+    register_read(port_status(p, REPLAYS), replays);
+    register_read(port_status(p, NAK_RECEIVED), naks);
+    register_read(port_status(p, TIMEOUTS), timeouts);
+    if (replays > naks + timeouts) begin
+      fail($sformatf("port %0d started %0d replays on %0d NAKs and %0d timeouts", p, replays, naks, timeouts));
+    end
   endtask
 
   // credit exhaustion and recovery
@@ -1179,7 +1210,9 @@ module llr_tile_tb;
     real took;
     real bound_ns;
 
-    bound_ns = 64.0 * core_period_ns;
+    // the switch core stalls across the drop, so the delivery queue is full
+    // when the drain starts and the close must wait for room
+    bound_ns = (64.0 + 24.0) * core_period_ns;
     for (int p = 0; p < 4; p++) begin
       source_gap_percent[p] = 60;
     end
@@ -1195,6 +1228,8 @@ module llr_tile_tb;
         fail($sformatf("port %0d never delivered word %0d of a packet", p, rx_position[p]));
         continue;
       end
+      sink_stall_cycles[p] = 24;
+      repeat (4) @(posedge core_clk);
       @(negedge pcs_clk[p]);
       errors_before = sink_error_packets[p];
       link_up[p] = 1'b0;
@@ -1628,11 +1663,20 @@ module llr_tile_tb;
     replays = partner[2].replays;
     partner[2].replay_timeout_ns = 1500.0;
     faults[2].out_drop_ack_words = 1;
+    ack_after_rx_ns[2].delete();
     start = partner[2].sent_count;
     partner[2].send_data = 1'b1;
     while (partner[2].sent_count == int'(start)) #1.0;
     partner[2].send_data = 1'b0;
     #4500.0;
+
+    // the first ACK answers the lone packet, after at least the ACK interval
+    if (ack_after_rx_ns[2].size() == 0) begin
+      fail("port 2 sent no ACK for the far end's lone packet");
+    end else if (ack_after_rx_ns[2][0] < 32.0 * core_period_ns) begin
+      fail($sformatf("port 2 ACK left %0.1f ns after the last data word arrived, interval 32 cycles",
+                     ack_after_rx_ns[2][0]));
+    end
     expect_status(2, DUPLICATES, 32'hFFFF_FFFF, 32'd1, "DUPLICATES after its ACK was lost");
     expect_status(2, ACK_SENT, 32'hFFFF_FFFF, 32'd2, "ACK_SENT after its ACK was lost");
     if (partner[2].timeouts - timeouts != 1 || partner[2].replays - replays != 1 || partner[2].unacked.size() != 0) begin
@@ -1653,6 +1697,9 @@ module llr_tile_tb;
       end
     end
     $display("port 3: %0d naks placed during replays", replay_case_done[3]);
+    register_read(port_status(3, TABLE_FULL), rdata);
+    $display("port 3 TABLE_FULL %0d", rdata);
+    if (rdata == 0) fail("port 3 TABLE_FULL stayed 0 with the table full and a first word waiting");
 
     drain_and_check(4'hF, 5000.0);
     check_discards(0, discarded, "far end reset with a corrupted INIT");

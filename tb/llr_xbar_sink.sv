@@ -156,6 +156,12 @@ module llr_xbar_sink #(
       free_valid <= 1'b0;
     end
 
+    // a stall that a test places
+    if (sink_stall_cycles[PORT] > 0) begin
+      stall_left = sink_stall_cycles[PORT];
+      sink_stall_cycles[PORT] = 0;
+    end
+
     if (stall_left > 0) begin
       stall_left--;
       rx_ready <= 1'b0;
