@@ -73,7 +73,7 @@ $(LAYOUT)/tile/pdn.inputs.sha256: FORCE
 $(LAYOUT)/tile/pdn.odb: $(LAYOUT)/tile/pdn.inputs.sha256 $(LAYOUT)/tile/floorplan.odb
 	$(call pnr,flow/tile/pdn.tcl,$(@D)/pdn.log)
 
-$(LAYOUT)/tile/place.inputs.sha256: FORCE
+$(LAYOUT)/tile/place.inputs.sha256: FORCE $(LAYOUT)/port/scan_chains.tsv
 	$(call stamp,flow/settings.tcl flow/tile/place.tcl flow/scan_stitch.tcl $(TILE_SDC) $(LAYOUT)/port/scan_chains.tsv)
 
 $(LAYOUT)/tile/place.odb $(LAYOUT)/tile/place.def $(LAYOUT)/tile/scan_chains.tsv &: $(LAYOUT)/tile/place.inputs.sha256 $(LAYOUT)/tile/pdn.odb $(LAYOUT)/port/llr_port_tt.power $(LAYOUT)/port/scan_chains.tsv
@@ -133,7 +133,7 @@ $(PORT_STAGE_DIR)/route.odb: $(PORT_STAGE_DIR)/route.inputs.sha256 $(PORT_STAGE_
 $(PORT_STAGE_DIR)/final.inputs.sha256: FORCE
 	$(call stamp,flow/settings.tcl flow/port/final.tcl tools/write_gds.tcl)
 
-$(PORT_STAGE_DIR)/final.def $(PORT_STAGE_DIR)/final.gds $(PORT_STAGE_DIR)/final.v &: $(PORT_STAGE_DIR)/final.inputs.sha256 $(PORT_STAGE_DIR)/route.odb
+$(PORT_STAGE_DIR)/final.def $(PORT_STAGE_DIR)/final.odb $(PORT_STAGE_DIR)/final.gds $(PORT_STAGE_DIR)/final.v &: $(PORT_STAGE_DIR)/final.inputs.sha256 $(PORT_STAGE_DIR)/route.odb
 	$(call pnr,flow/port/final.tcl,$(@D)/final.log)
 	$(call pnr,tools/write_gds.tcl,$(@D)/gds.log)
 	$(call picture,$(@D)/final.def,$(@D)/final.png)
