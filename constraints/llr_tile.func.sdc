@@ -66,18 +66,38 @@ set_output_delay {*}$cfg_outside -max 5000.0 $reg_outputs
 set_output_delay {*}$cfg_outside -min 0.0 $reg_outputs
 
 # scan
-set scan_delay [expr {0.3 * $core_period}]
-set_input_delay {*}$core_outside -max $scan_delay [get_ports scan_en]
+# The test controller holds scan_en low in functional operation and raises it
+# only with every clock at the shift period, which the shift constraints time.
+set_case_analysis 0 [get_ports scan_en]
+set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports scan_en]
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
-set scan_inputs [get_ports -quiet scan_in*]
-set scan_outputs [get_ports -quiet scan_out*]
-if {[llength $scan_inputs]} {
-    set_input_delay {*}$core_outside -max $scan_delay $scan_inputs
-    set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+
+# Each chain stays in one clock domain, and its ports are timed against that
+# clock. Stitching lists every chain with its clock beside the placed layout,
+# and a chain that is not listed yet is taken as a core_clk chain.
+set chain_clock [dict create]
+if {[file readable build/tile/scan_chains.tsv]} {
+    set chain_list [open build/tile/scan_chains.tsv]
+    gets $chain_list
+    while {[gets $chain_list line] >= 0} {
+        lassign [split $line \t] chain_in chain_out clock
+        dict set chain_clock $chain_in $clock
+        dict set chain_clock $chain_out $clock
+    }
+    close $chain_list
 }
-if {[llength $scan_outputs]} {
-    set_output_delay {*}$core_outside -max $scan_delay $scan_outputs
-    set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+    set name [get_name $port]
+    set clock [expr {[dict exists $chain_clock $name] ? [dict get $chain_clock $name] : "core_clk"}]
+    set period [get_property [get_clocks $clock] period]
+    set outside [at_mean_arrival $clock]
+    if {[string match scan_in* $name]} {
+        set_input_delay {*}$outside -max [expr {0.3 * $period}] $port
+        set_input_delay {*}$outside -min 0.0 $port
+    } else {
+        set_output_delay {*}$outside -max [expr {0.3 * $period}] $port
+        set_output_delay {*}$outside -min 0.0 $port
+    }
 }
 
 # reset pins
@@ -110,12 +130,4 @@ foreach n $pcs_ports {
     set_max_delay $core_period -ignore_clock_latency -from [get_clocks pcs_clk$n] -to [get_clocks core_clk]
     # Asynchronous clocks, so no hold relation exists.
     set_false_path -hold -from [get_clocks pcs_clk$n] -to [get_clocks core_clk]
-}
-
-# core_clk into pcs_clkN
-foreach n $pcs_ports {
-    # Inside each partition the transmit FIFO words cross into pcs_clkN, and scan ports and scan_en reach pcs_clkN registers only through scan cells. Bound them to one core period, as the partition does.
-    set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks pcs_clk$n]
-    # Asynchronous clocks, so no hold relation exists.
-    set_false_path -hold -from [get_clocks core_clk] -to [get_clocks pcs_clk$n]
 }

@@ -7,9 +7,10 @@ set port_netlist $::env(FLAT_PORT_NETLIST)
 set port_spef $::env(FLAT_PORT_SPEF)
 set constraints [expr {[info exists ::env(REPORT_CONSTRAINTS)] ? $::env(REPORT_CONSTRAINTS) : "$root/constraints"}]
 set sdc $constraints/llr_tile.$mode.sdc
+set flat_sdc $constraints/llr_tile.flat.sdc
 set least [expr {[info exists ::env(FLAT_MIN_SLACK)] ? $::env(FLAT_MIN_SLACK) : 0.0}]
 
-require_files [list $tile_netlist $tile_spef $port_netlist $port_spef $sdc]
+require_files [list $tile_netlist $tile_spef $port_netlist $port_spef $sdc $flat_sdc]
 read_technology
 read_timing_libraries $corner
 set partitions [link_flat_tile $tile_netlist $port_netlist]
@@ -20,6 +21,9 @@ set partitions [link_flat_tile $tile_netlist $port_netlist]
 read_flat_parasitics $tile_spef $port_spef $partitions
 set ::clock_tree_built 1
 read_sdc $sdc
+if {$mode eq "func"} {
+  read_sdc $flat_sdc
+}
 set_propagated_clock [all_clocks]
 read_flat_parasitics $tile_spef $port_spef $partitions
 lassign [unannotated_loads] unannotated loaded partial
