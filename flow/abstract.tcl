@@ -45,6 +45,25 @@ set power [open $out/llr_port_$corner.power w]
 puts $power [lindex [sta::design_power [sta::cmd_corner]] 3]
 close $power
 
+# The abstract keeps the true shapes within 1 um of the outline, where the
+# tile's wires meet the pins and the rails reach 9 to 23 nm past the edge.
+# Inside that margin every routing layer is closed, so that no tile wire
+# passes through the gaps between the partition's own wires.
 if {$corner eq "ss"} {
-  write_abstract_lef -bloat_occupied_layers $out/llr_port.lef
+  write_abstract_lef -bloat_factor 0 -edge_detail 1.0 $out/llr_port.lef
+  set die [[ord::get_db_block] getDieArea]
+  set inner [format "%.3f %.3f %.3f %.3f" 1.0 1.0 [expr {[um [$die xMax]] - 1.0}] [expr {[um [$die yMax]] - 1.0}]]
+  set closing "  OBS\n"
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    append closing "    LAYER $layer ;\n     RECT  $inner ;\n"
+  }
+  set file [open $out/llr_port.lef]
+  set abstract [read $file]
+  close $file
+  if {[regsub {  OBS\n} $abstract $closing abstract] != 1} {
+    error "no obstructions found in $out/llr_port.lef"
+  }
+  set file [open $out/llr_port.lef w]
+  puts -nonewline $file $abstract
+  close $file
 }

@@ -151,7 +151,7 @@ foreach bterm [$block getBTerms] {
   }
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      if {[$box getTechLayer] eq $m4 && [$box xMin] <= $pin_x && [$box xMax] >= $pin_x} {
+      if {[$box getTechLayer] eq $m4 && ([$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]) && [$box xMin] <= $pin_x + [dbu 0.2] && [$box xMax] >= $pin_x - [dbu 0.2]} {
         dict set taken [expr {([$box yMin] + [$box yMax]) / 2}] 1
       }
     }

@@ -118,6 +118,11 @@ place_pin -pin_name core_clk -layer M4 -location [list [um [expr {([$clock_box x
   -pin_size [list [um [$clock_box dx]] [um [$clock_box dy]]]
 
 
+# port buffers
+# Each switching port gets a buffer of its own, so that the chip sees one
+# known driver and load behind every pin. The spreading below places them.
+buffer_ports
+
 # spreading
 # The tile's own logic fills about a tenth of the free core, and at the
 # placement's density of 0.6 the crossbar gathers in the middle of the band,
@@ -628,5 +633,6 @@ report_checks -path_delay max -fields {slew cap fanout}
 report_checks -path_delay min -fields {slew cap fanout}
 report_placement
 
+global_connect
 write_db $out/cts.odb
 write_def $out/cts.def

@@ -33,10 +33,13 @@ add_pdn_stripe -grid partitions -layer M7 -width 0.288 -spacing 0.224 -pitch 5.4
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid partitions -layers {M7 M8}
 
-# M5 straps over each macro's M4 supply pins, with their own way up to M8
+# M5 straps over each macro's M4 supply pins, with their own way up to M8.
+# Over a macro M6 is the only horizontal routing layer, so its straps there
+# stand 21.6 um apart, which left the crossbar's wires over the bank groups
+# enough tracks at the global route.
 define_pdn_grid -name srams -macro -cells fakeram_256x64 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.08
-add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
+add_pdn_stripe -grid srams -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.7
 add_pdn_stripe -grid srams -layer M7 -width 0.288 -spacing 0.224 -pitch 10.8 -offset 2.7
 add_pdn_connect -grid srams -layers {M4 M5}
 add_pdn_connect -grid srams -layers {M5 M6}

@@ -17,32 +17,13 @@ foreach corner {ss ff} {
   read_liberty -corner $corner $views/llr_port_$corner.lib
 }
 
-# The partition's abstract covers the whole block on M1 to M6 and reaches
-# 23 nm past its outline, over the pins on its edges, so every wire into a
-# pin shorts to it. The route reads a copy whose obstructions stop at the
-# outline and leave a 50 nm band clear along the edges that carry pins
-# (north and south on M3 and M5, east and west on M4 and M6). The database
-# is passed on as DEF, because a database keeps the masters it was made with.
-set source [open $views/llr_port.lef]
-set abstract [read $source]
-close $source
-regexp {SIZE ([\d.]+) BY ([\d.]+)} $abstract -> block_width block_height
-set band 0.05
-set obstructions "  OBS\n"
-foreach {layer rect} [list M1 "0 0 $block_width $block_height" M2 "0 0 $block_width $block_height" \
-    M3 "0 $band $block_width [expr {$block_height - $band}]" M5 "0 $band $block_width [expr {$block_height - $band}]" \
-    M4 "$band 0 [expr {$block_width - $band}] $block_height" M6 "$band 0 [expr {$block_width - $band}] $block_height"] {
-  append obstructions "    LAYER $layer ;\n     RECT  $rect ;\n"
-}
-append obstructions "  END\n"
-if {![regsub {  OBS\n.*?  END\n} $abstract $obstructions abstract]} {
-  error "no obstructions found in $views/llr_port.lef"
-}
-set copy [open $out/llr_port_route.lef w]
-puts -nonewline $copy $abstract
-close $copy
-read_lef $out/llr_port_route.lef
+read_lef $views/llr_port.lef
 read_def $out/cts.def
+
+# supply connections, which a DEF does not carry
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
 
 # port budgets count from the built tree
 set ::clock_tree_built 1
@@ -74,13 +55,17 @@ proc report_stage {} {
 
 # global route
 # The run goes on to detailed routing only with no overflow. An overfull
-# route is kept, with its usage map, to find the cause. The router gets 80%
-# of the tracks. At 75% the last overflow of the spread placement lay in
-# single gcells, on M2 under the via stacks of the M5 straps and on M6 over
-# the macros, where M6 is the only horizontal layer left between the macro
-# grid's straps. Those two layers get 85% and 90%.
-set_global_routing_layer_adjustment $tile_signal_layers 0.2
+# route is kept, with its usage map, to find the cause. At 75% of the tracks
+# the last overflow of the spread placement lay in single gcells, on M2
+# under the via stacks of the M5 straps and on M6 over the macros, where M6
+# is the only horizontal layer left between the macro grid's straps; those
+# two layers get 85% and 90%. With scan at 80% the rest, four single gcells
+# at the middle of the band and in one bank group's pin channel were one
+# track over, so the rest get 85%. The last, one M4 gcell at the foot of the
+# band beside that pin channel, was one track over at 85%, so M4 gets 90%.
+set_global_routing_layer_adjustment $tile_signal_layers 0.15
 set_global_routing_layer_adjustment M2 0.15
+set_global_routing_layer_adjustment M4 0.1
 set_global_routing_layer_adjustment M6 0.1
 
 # A report left by an earlier run would be counted, so it goes first.
