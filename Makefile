@@ -102,10 +102,10 @@ check-floorplan-tile:
 
 # sign-off in CI
 signoff-bench-port:
-	signoff run signoff/llr_port.toml -j 4 --only lock,design,bench --out $(CI_OUT)/llr_port-bench
+	signoff run signoff/llr_port.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/llr_port-bench
 
 signoff-bench-tile:
-	signoff run signoff/llr_tile.toml -j 4 --only lock,design,bench --out $(CI_OUT)/llr_tile-bench
+	signoff run signoff/llr_tile.toml -j 4 --only lock,design,bench,mutants,coverage --out $(CI_OUT)/llr_tile-bench
 
 signoff-early-port: place-partition
 	signoff run signoff/llr_port.toml -j 4 --early $(PORT_PLACED_DEF) --out $(CI_OUT)/llr_port-early
@@ -118,8 +118,17 @@ check:
 
 signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
 
-# full sign-off, outside CI, one level at a time
+# full sign-off, outside CI, one level at a time, then the own checks on the
+# routed layouts; every step runs, and any failure fails the target
+# (SIGNOFF_ARGS=--record renews runs/signoff.csv)
+SIGNOFF_ARGS ?=
+OWN_LAYOUT_CHECKS := check-floorplan check-floorplan-tile own-checks scan-shift-port scan-shift-tile \
+  tile-trunk-report tile-enable-report
+
 signoff: $(LAYOUT_FINAL_TARGETS)
-	signoff run signoff/llr_port.toml -j 4
-	signoff run signoff/llr_tile.toml -j 4
-	$(MAKE) check-floorplan check-floorplan-tile
+	status=0; \
+	signoff run signoff/llr_port.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/llr_tile.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_LAYOUT_CHECKS) SCAN_SHIFT_PORT_NETLIST=$(BUILD)/port/final.v \
+	  SCAN_SHIFT_TILE_NETLIST=$(BUILD)/tile/final.v || status=1; \
+	exit $$status

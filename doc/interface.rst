@@ -636,8 +636,9 @@ registers are ignored.
    * - 0x008
      - TABLE
      - RO
-     - [5:0] table entries in use, [25:16] store words in use. A full
-       256-row share (1024 words) reads as 0 in [25:16].
+     - [5:0] table entries in use, [25:16] store words in use. The word
+       count saturates, so a full 256-row share (1024 words) reads as 0x3FF
+       in [25:16].
    * - 0x010
      - TX_PACKETS
      - WC

@@ -1012,10 +1012,16 @@ its second stage in both modes. Each chain ends in a buffer that drives its
 ``BUFx4`` cells with at most 16 loads each, and the placer's repair leaves the
 net alone until then.
 
-``scan_en`` is 1 in ``shift``. In ``func`` it is left free and timed as an
-input at 30% of the period, like the chain ports, so the scan enable and the
-serial inputs are timed at the functional clock. The equivalence proof and
-sign-off compare functional mode with ``scan_en`` held at 0.
+``scan_en`` is 1 in ``shift``. In the partition's ``func`` constraints it is
+left free and timed as an input at 30% of the core period, like the chain
+ports. At the tile ``func`` holds it at 0 by case analysis, because the test
+controller changes it only with every clock at the shift period, and it
+would otherwise have to cross the whole tile to the far partition within
+the core period. Each chain port is timed at 30% of the period of the chain's
+own clock, which the stitching stage lists with every chain, so a ``pcs_clkN``
+chain is timed at ``pcs_clkN`` and crosses no clock at the tile. The
+equivalence proof and sign-off compare functional mode with ``scan_en`` held
+at 0.
 
 .. list-table::
    :header-rows: 1

@@ -23,9 +23,8 @@ step() {
   fi
 }
 
-# specification, design and bench
-step bench-port make signoff-bench-port
-step bench-tile make signoff-bench-tile
+# design, bench, mutants and coverage of both levels side by side
+step function make -j 2 signoff-bench-port signoff-bench-tile
 
 # partition flow through global placement, then equivalence and constraints
 step synth-port make synth-port
