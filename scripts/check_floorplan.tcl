@@ -184,8 +184,10 @@ if {$level eq "port"} {
   set setting_ok [expr {[regexp {set utilization ([0-9.]+)} [read [open $root/flow/port/floorplan.tcl]] -> setting] && $setting == $starting_utilization}]
   check utilization_setting $setting_ok "the floorplan starts at [expr {[info exists setting] ? $setting : {no setting}}], target $starting_utilization"
 
-  # The start is the synthesized cell area over the core. The outline is
-  # rounded up to whole sites, so the start may fall short of the target.
+  # The start is the synthesized cell area over the core, with each flop
+  # taken at the size of the scan flop that replaces it at the floorplan. The
+  # outline is rounded up to whole sites, so the start may fall short of the
+  # target.
   if {![info exists ::env(FLOORPLAN_NETLIST)]} {
     puts "open  starting_utilization: no synthesized netlist given (FLOORPLAN_NETLIST)"
   } else {
@@ -200,7 +202,8 @@ if {$level eq "port"} {
         continue
       }
       incr cells
-      set master [[ord::get_db] findMaster $name]
+      set twin [scan_twin $name]
+      set master [[ord::get_db] findMaster [expr {$twin ne "" ? $twin : $name}]]
       if {$master eq "NULL"} {
         lappend missing $name
         continue
@@ -209,7 +212,7 @@ if {$level eq "port"} {
     }
     set start [expr {$synthesized_area / ($core_width * $core_height)}]
     check starting_utilization [expr {![llength $missing] && $cells && abs($start - $starting_utilization) <= 0.01}] \
-      [format "%d synthesized cells of %.1f um2 fill %.1f%% of the core, target %.0f%%%s" $cells \
+      [format "%d synthesized cells, %.1f um2 with flops at scan size, fill %.1f%% of the core, target %.0f%%%s" $cells \
         $synthesized_area [expr {100 * $start}] [expr {100 * $starting_utilization}] \
         [expr {[llength $missing] ? ", masters not found: [lsort -unique $missing]" : ""}]]
   }
