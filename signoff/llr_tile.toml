@@ -25,10 +25,16 @@ lib = { slow = "build/port/llr_port_ss.lib", typical = "build/port/llr_port_tt.l
 
 # scan
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_port*/scan_en" = 0, "u_port*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops at the floorplan and are stitched into chains after the first placement, the partitions' chains to tile ports"
+
+# register port bits that no register reads
+[[allow]]
+what = "unread_input"
+names = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "byte address bits 1:0 are ignored, and no writable register has a field in bits 15:12 or 31:28 (Mariazell-LLR ports and registers, section Register map)"
 
 # resets
 [[crossing]]
