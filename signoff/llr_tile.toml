@@ -38,12 +38,6 @@ reason = "byte address bits 1:0 are ignored, and no writable register has a fiel
 
 # resets
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "cfg_rst_n", "pcs*_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer stages are scan cells and the reset pins are held by the test controller"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "cfg_rst_n", "pcs*_rst_n"]
 modes = ["func"]
