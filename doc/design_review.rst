@@ -161,7 +161,10 @@ by reading and ran nothing. Each result names the run and commit that produced i
      - First tile global route: 1,237 overflow at the middle of the band.
        With the crossbar placed at a density of 0.2 the overflow is 0 and the
        tile routes with no marker, on the first routed partition views (runs
-       tile 1 to tile 4).
+       tile 1 to tile 4). With scan and the wider partitions (run tile 6,
+       commit ef9a624) two single gcells over the third bank group's left
+       SRAM stay one M6 track over, none at a column boundary, and detailed
+       routing ends with no marker.
    * - DR-11
      - high
      - With the partitions at the south edge, a crossbar output travels 150
@@ -175,8 +178,11 @@ by reading and ran nothing. Each result names the run and commit that produced i
        OCV, flat timing of the tile on all crossbar and PCS paths, and the
        sign-off port budget check of the tile.
      - Partition timing with the split budgets meets setup at SS in its
-       sign-off run. Flat timing of the tile and the tile's port budget check
-       have not run.
+       sign-off run (+25.4 ps, run port 6). Flat timing of the tile with the
+       partitions' netlists and parasitics meets setup at SS by 12.3 ps and
+       hold at FF by 11.1 ps (own flat timing on run tile 6, commit ef9a624).
+       The tile's sign-off port budget, clock and slack checks pass in run
+       tile 6 (setup +7.9 ps at SS, hold +7.6 ps at FF).
    * - R2-1
      - high
      - A link drops with packets 10 to 14 unacknowledged (10 to 12 received,

@@ -121,13 +121,35 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 5,629.3
      - 10.1%
      - Scan insertion
+   * - port 6
+     - routed, filled, GDS, whole sign-off, with scan
+     - +25.4
+     - 0
+     - +10.8
+     - 0
+     - 0 (sign-off drc passed)
+     - 8,655.1
+     - 63.0%
+     - Whole sign-off of the partition with scan
+   * - tile 6
+     - routed, filled, GDS, whole sign-off, with scan
+     - +7.9
+     - 0
+     - +7.6
+     - 2 gcells one track over
+     - 0 router; sign-off drc running
+     - 5,943.2
+     - 10.4% of the free core
+     - Tile route with scan on the routed partition
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
 the scripts of their records. Port 3 was made from commit 983bafa and port 4 from commit a3b60b9 (RTL of
 571dc57). Port 5 and tile 5 were made from commit 0e4e2c4 with the scan flow
 added, and their slacks are the placement's own, on estimated wires with ideal
-clocks.
+clocks. Port 6 and tile 6 were made from commit ef9a624 (RTL of 8dd470a); the
+whole runs' verdict lines are in "Whole sign-off of the partition with scan"
+and "Whole sign-off of the tile with scan".
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
 
