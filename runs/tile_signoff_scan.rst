@@ -29,14 +29,14 @@ Results of the second part::
 
     FAIL  crossings    7 of 8 items passed, 1077 s
             fail other/core_rst_n: ... matches no crossing that an earlier entry has not taken
-    PASS  parasitics   3 of 3 items passed, 1078 s
-    PASS  electrical   13 of 13 items passed, 1078 s
-    PASS  slack        30 of 30 items passed, 1081 s
-    PASS  corners      11 of 11 items passed, 1081 s
-    PASS  clocks       16 of 16 items passed
-    PASS  constrained  19 of 19 items passed
-    PASS  sdc          21 of 21 items passed
     PASS  lvs          7 of 7 items passed, 3895 s
+    FAIL  macros       10 of 11 items passed, 3967 s
+            fail model/llr_port: 19 differences from the LEF: the model lacks scan_en, ...
+    PASS  parasitics   3 of 3 items passed, 4454 s
+    PASS  electrical   13 of 13 items passed, 4454 s
+    PASS  slack        36 of 36 items passed, 4455 s
+    PASS  corners      11 of 11 items passed, 4456 s
+TILE_REST2
 
 Worst slacks, from the sign-off reports of the second part:
 
@@ -62,6 +62,8 @@ Open, in ``signoff/pending``:
 - equiv: the 40 partition scan inputs (``scan_en``, ``scan_in0`` to
   ``scan_in8`` of each copy) are connected at layout only, and the
   macro-input item does not take the ``[[inserted]]`` holds on instance pins.
+- macros: the partition's model, its RTL, lacks the 19 scan ports of its
+  LEF.
 - gatesim, power and ir: at the top the partition is simulated as its RTL,
   which has no scan ports, so the final netlist and the activity run do not
   build. On the synthesized netlist every run fails from seed 2 and all ones
