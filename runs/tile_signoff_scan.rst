@@ -36,7 +36,7 @@ Results of the second part::
     PASS  electrical   13 of 13 items passed, 4454 s
     PASS  slack        36 of 36 items passed, 4455 s
     PASS  corners      11 of 11 items passed, 4456 s
-TILE_REST2
+    (exceptions, clocks, constrained, sdc, routing and drc were still running at this record)
 
 Worst slacks, from the sign-off reports of the second part:
 
