@@ -46,3 +46,13 @@ the check failed only because the pending list still held the row written
 before the testbench fault behind it was found. The row is gone. The run was
 made without ``--record``, so ``record`` stays open until a whole run with
 ``--record`` writes the partition's row in ``runs/signoff.csv``.
+
+Two more whole runs followed on the same layout. The second, with
+``--record``, wrote the partition's figures to ``runs/signoff.csv`` and failed
+only on the ``record`` row of the pending list, written before it. With that
+row gone, the third passed::
+
+    PASS  record       29 of 29 items passed, 0 s
+    SIGNOFF PASS llr_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Its figures equal those of the first run above.
