@@ -167,7 +167,7 @@ $(TILE_STAGE_DIR)/cts.args: FORCE
 	@mkdir -p $(@D)
 	@echo '$(TILE_CTS_ARGS)' | cmp -s - $@ || echo '$(TILE_CTS_ARGS)' > $@
 
-$(TILE_STAGE_DIR)/cts.inputs.sha256: $(TILE_STAGE_DIR)/cts.args FORCE
+$(TILE_STAGE_DIR)/cts.inputs.sha256: $(TILE_STAGE_DIR)/cts.args FORCE $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib
 	$(call stamp,flow/settings.tcl flow/tile/cts.tcl $(TILE_SDC) $(TILE_STAGE_DIR)/cts.args $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib)
 
 $(TILE_STAGE_DIR)/cts.odb $(TILE_STAGE_DIR)/cts.def &: $(TILE_STAGE_DIR)/cts.inputs.sha256 $(TILE_STAGE_DIR)/place.odb
@@ -178,7 +178,7 @@ TILE_PORT_GDS ?= $(LAYOUT)/port/final.gds
 TILE_POST_ROUTE_TCL := tools/tile_post_route.tcl
 export TILE_PORT_GDS TILE_POST_ROUTE_TCL
 
-$(TILE_STAGE_DIR)/route.inputs.sha256: FORCE
+$(TILE_STAGE_DIR)/route.inputs.sha256: FORCE $(TILE_PORT_VIEWS)/llr_port.lef
 	$(call stamp,flow/settings.tcl flow/tile/route.tcl $(TILE_SDC) $(TILE_POST_ROUTE_TCL) $(TILE_PORT_VIEWS)/llr_port.lef)
 
 $(TILE_STAGE_DIR)/route.odb: $(TILE_STAGE_DIR)/route.inputs.sha256 $(TILE_STAGE_DIR)/cts.def
@@ -187,14 +187,14 @@ $(TILE_STAGE_DIR)/route.odb: $(TILE_STAGE_DIR)/route.inputs.sha256 $(TILE_STAGE_
 	tclsh flow/congestion_map.tcl $(@D)/congestion.map $(@D)/congestion.png
 
 # timing ECO on the routed database: threshold swaps of buffers, no new wires
-$(TILE_STAGE_DIR)/eco.inputs.sha256: FORCE
+$(TILE_STAGE_DIR)/eco.inputs.sha256: FORCE $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib
 	$(call stamp,flow/settings.tcl flow/tile/eco.tcl $(TILE_SDC) $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib)
 
 $(TILE_STAGE_DIR)/eco.odb: $(TILE_STAGE_DIR)/eco.inputs.sha256 $(TILE_STAGE_DIR)/route.odb
 	$(call pnr,flow/tile/eco.tcl,$(@D)/eco.log)
 	grep -E '^eco: (before|after|left)' $(@D)/eco.log
 
-$(TILE_STAGE_DIR)/final.inputs.sha256: FORCE
+$(TILE_STAGE_DIR)/final.inputs.sha256: FORCE $(TILE_PORT_GDS)
 	$(call stamp,flow/settings.tcl flow/tile/final.tcl $(TILE_PORT_GDS))
 
 $(TILE_STAGE_DIR)/final.def $(TILE_STAGE_DIR)/final.gds $(TILE_STAGE_DIR)/final.v &: $(TILE_STAGE_DIR)/final.inputs.sha256 $(TILE_STAGE_DIR)/eco.odb
