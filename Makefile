@@ -120,6 +120,18 @@ check:
 
 signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
 
+# the tile's scan chain list, written from the stitch's own list after a
+# placement whose chains were meant to change
+.PHONY: scan-chain-list
+scan-chain-list:
+	test -s $(BUILD)/tile/scan_chains.tsv
+	{ printf '%s\n' \
+	    '# Clock of each scan chain of llr_tile, read by the functional constraints.' \
+	    '# Written from the chain list that the stitch writes (scan_in, scan_out and' \
+	    '# clock columns of build/tile/scan_chains.tsv) by make scan-chain-list; the' \
+	    '# stitch fails where the chains that it builds differ from this list.'; \
+	  cut -f1-3 $(BUILD)/tile/scan_chains.tsv; } > constraints/llr_tile.scan_chains.tsv
+
 # full sign-off, outside CI, one level at a time, then the own checks on the
 # routed layouts; every step runs, and any failure fails the target
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)

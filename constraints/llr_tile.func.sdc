@@ -73,22 +73,32 @@ set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports sca
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # Each chain stays in one clock domain, and its ports are timed against that
-# clock. Stitching lists every chain with its clock beside the placed layout,
-# and a chain that is not listed yet is taken as a core_clk chain.
+# clock. The layout flow and sign-off name the chain list, which gives each
+# chain's clock and which the stitch checks. Before the chains exist, in
+# synthesis, every scan port is timed against core_clk.
 set chain_clock [dict create]
-if {[file readable build/tile/scan_chains.tsv]} {
-    set chain_list [open build/tile/scan_chains.tsv]
-    gets $chain_list
+if {[info exists ::scan_chain_list]} {
+    set chain_list [open $::scan_chain_list]
     while {[gets $chain_list line] >= 0} {
+        if {[string match "#*" $line] || [string match "scan_in\t*" $line]} {
+            continue
+        }
         lassign [split $line \t] chain_in chain_out clock
         dict set chain_clock $chain_in $clock
         dict set chain_clock $chain_out $clock
     }
     close $chain_list
 }
+
 foreach port [get_ports -quiet {scan_in* scan_out*}] {
     set name [get_name $port]
-    set clock [expr {[dict exists $chain_clock $name] ? [dict get $chain_clock $name] : "core_clk"}]
+    if {[dict exists $chain_clock $name]} {
+        set clock [dict get $chain_clock $name]
+    } elseif {[info exists ::scan_chain_list]} {
+        error "$name is not in the scan chain list"
+    } else {
+        set clock core_clk
+    }
     set period [get_property [get_clocks $clock] period]
     set outside [at_mean_arrival $clock]
     if {[string match scan_in* $name]} {

@@ -298,6 +298,34 @@ foreach chain $chains {
   incr index
 }
 close $list_file
+
+# The tile's constraints time each chain's ports by the clock in the chain
+# list, so the chains built here must be the listed ones.
+if {[info exists stitch_chain_list]} {
+  proc chain_clocks {file} {
+    set chains {}
+    set source [open $file]
+    while {[gets $source line] >= 0} {
+      if {[string match "#*" $line] || [string match "scan_in\t*" $line] || $line eq ""} {
+        continue
+      }
+      lappend chains [lrange [split $line \t] 0 2]
+    }
+    close $source
+    return $chains
+  }
+  set built [chain_clocks $out/scan_chains.tsv]
+  set listed [chain_clocks $stitch_chain_list]
+  if {[llength $built] != [llength $listed]} {
+    error "scan stitch: [llength $built] chains built, [llength $listed] in $stitch_chain_list"
+  }
+  foreach chain $built expected $listed {
+    if {$chain ne $expected} {
+      error "scan stitch: built [join $chain { }], the chain list gives [join $expected { }]"
+    }
+  }
+  puts "scan stitch: [llength $built] chains match $stitch_chain_list"
+}
 if {[$block findBTerm scan_in$index] ne "NULL"} {
   error "scan_in$index has no chain"
 }

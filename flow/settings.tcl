@@ -47,6 +47,9 @@ proc read_technology {} {
   read_lef $sram_lef
 }
 
+# the tile's scan chains with their clocks, for its functional constraints
+set ::scan_chain_list $root/constraints/llr_tile.scan_chains.tsv
+
 # routing layers
 set port_signal_layers M2-M6
 set port_clock_layers M4-M6
