@@ -74,7 +74,7 @@ $(LAYOUT)/tile/pdn.odb: $(LAYOUT)/tile/pdn.inputs.sha256 $(LAYOUT)/tile/floorpla
 	$(call pnr,flow/tile/pdn.tcl,$(@D)/pdn.log)
 
 $(LAYOUT)/tile/place.inputs.sha256: FORCE $(LAYOUT)/port/scan_chains.tsv
-	$(call stamp,flow/settings.tcl flow/tile/place.tcl flow/scan_stitch.tcl $(TILE_SDC) $(LAYOUT)/port/scan_chains.tsv)
+	$(call stamp,flow/settings.tcl flow/tile/place.tcl flow/scan_stitch.tcl $(TILE_SDC) constraints/llr_tile.scan_chains.tsv $(LAYOUT)/port/scan_chains.tsv)
 
 $(LAYOUT)/tile/place.odb $(LAYOUT)/tile/place.def $(LAYOUT)/tile/scan_chains.tsv &: $(LAYOUT)/tile/place.inputs.sha256 $(LAYOUT)/tile/pdn.odb $(LAYOUT)/port/llr_port_tt.power $(LAYOUT)/port/scan_chains.tsv
 	$(call pnr,flow/tile/place.tcl,$(@D)/place.log)
