@@ -616,6 +616,12 @@ report_wns
 report_worst_slack -min
 
 # setup and hold repair
+# The ungated branch and the macros moved the registers' mean arrival after
+# the constraints were read, so the port budgets are taken again from the
+# finished tree before the repair.
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 detailed_placement

@@ -30,13 +30,17 @@ foreach corner {ss ff} {
 read_lef $views/llr_port.lef
 read_db $out/route.odb
 
+# ASAP7 has one set of extraction rules, so both corners read the same file.
+# The port budgets count from the registers' mean arrival on these wires, and
+# the output loads that the constraints set need the wires read again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/eco.spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $out/eco.spef
+}
 set ::clock_tree_built 1
 read_sdc $::env(TILE_SDC)
 set_propagated_clock [all_clocks]
-
-# ASAP7 has one set of extraction rules, so both corners read the same file.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco.spef
 foreach corner {ss ff} {
   read_spef -corner $corner $out/eco.spef
 }

@@ -160,6 +160,13 @@ if {$overflow_gcells > 6 || $single_track < $overflow_gcells} {
 }
 
 # repair on global routes
+# The budgets were taken from the tree without wires. With the routed clock
+# wires the registers' mean arrival lies elsewhere, so the constraints are
+# read again before the repair.
+read_sdc $::env(TILE_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 10
 global_route -start_incremental
