@@ -47,6 +47,10 @@ package llr_bench;
   // words placed on the line toward the tile by a test
   word_t injected[4][$];
 
+  // pcs cycles for which the far end's transmitter sends nothing, even
+  // inside a packet
+  int far_end_pause[4];
+
   // switch-core sink state
   int sink_good[4];
   int sink_good_words[4];
@@ -102,6 +106,16 @@ package llr_bench;
   int replay_case_done[4];
   int replay_case_phases[4][2][4];
 
+  // first enable of each port after a core reset, for the INIT hold-off
+  bit holdoff_armed[4];
+  bit holdoff_watch[4];
+  real holdoff_enabled_ns[4];
+
+  // The port's clock also runs in the forced-on cycles after the core reset
+  // and while its fifos finish their reset, so a little of the 2048-cycle
+  // count can pass before the enable.
+  localparam int HOLDOFF_MIN_CYCLES = 1900;
+
   // A reset pin passes two synchronizer stages and the register that clears
   // the output. A gated port needs one more cycle for its clock to open.
   localparam int RESET_SETTLE_CYCLES = 4;
@@ -134,6 +148,7 @@ package llr_bench;
       partner[p] = new(p);
       faults[p] = new();
       faults[p].rng = 1000 + p;
+      holdoff_armed[p] = 1'b1;
       core_loss_below[p] = 0;
       sink_hold_cycles[p] = 150;
       sink_last_id[p] = -1;

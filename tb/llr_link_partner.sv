@@ -198,6 +198,15 @@ module llr_link_partner #(
         tx_init_words[PORT]++;
         tx_init_ns[PORT].push_back(now);
 
+        // the first INIT after a core reset waits 2048 cycles from the enable
+        if (holdoff_watch[PORT]) begin
+          holdoff_watch[PORT] = 1'b0;
+          if (now - holdoff_enabled_ns[PORT] < real'(HOLDOFF_MIN_CYCLES) * core_period_ns) begin
+            fail($sformatf("port %0d sent its first INIT %0.1f ns after its enable, hold-off 2048 cycles", PORT,
+                           now - holdoff_enabled_ns[PORT]));
+          end
+        end
+
         // a tile that lost its state numbers new packets from our expected
         if (!word_flag(data)) begin
           first_copy.delete();
@@ -443,7 +452,9 @@ module llr_link_partner #(
 
     // far-end transmitter at the 200 Gb/s average
     send_phase = (send_phase + 1) % 17;
-    if (link_up && send_phase != 16 && ep.next_word(data, sop, eop)) begin
+    if (far_end_pause[PORT] > 0) begin
+      far_end_pause[PORT]--;
+    end else if (link_up && send_phase != 16 && ep.next_word(data, sop, eop)) begin
       if (!faulted_in(data, sop)) begin
         entry.due = cycle + line_delay_cycles;
         entry.data = data;

@@ -331,6 +331,10 @@ module llr_tile_tb;
   always @(posedge core_clk) begin
     if (!core_rst_n) begin
       core_cycles <= 0;
+      for (int p = 0; p < 4; p++) begin
+        holdoff_armed[p] = 1'b1;
+        holdoff_watch[p] = 1'b0;
+      end
     end else begin
       core_cycles <= core_cycles + 1;
     end
@@ -485,6 +489,11 @@ module llr_tile_tb;
 
   task automatic enable_port(int p, bit enable);
     register_write(port_ctrl(p), {31'h0, enable});
+    if (enable && holdoff_armed[p]) begin
+      holdoff_armed[p] = 1'b0;
+      holdoff_watch[p] = 1'b1;
+      holdoff_enabled_ns[p] = $realtime;
+    end
   endtask
 
   task automatic wait_active(int p, real timeout_ns, output real took_ns);
@@ -1029,6 +1038,10 @@ module llr_tile_tb;
       $display("port %0d transmit credit short for %0d cycles, far end buffer peak %0d of %0d blocks", p,
                credit_empty_cycles[p], partner[p].max_occupied[0], partner[p].vl_size[0]);
     end
+
+    case_credit_edge(1);
+    case_fc_before_ack(2);
+    drain_and_check(4'hF, 4000.0);
   endtask
 
   // core reset alone in mid-traffic
@@ -1099,6 +1112,22 @@ module llr_tile_tb;
       fail($sformatf("first access after core reset: ID 0x%08h, reg_error %0d", rdata, error));
     end
     check_reset_values();
+
+    // Two core resets two cycles apart, the second one as short as allowed.
+    // Every fifo must still finish its reset hand-over, and with the enable
+    // bits at 0 every gate then closes.
+    for (int k = 0; k < 8; k++) begin
+      @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (20) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      repeat (2) @(negedge core_clk);
+      core_rst_n = 1'b0;
+      repeat (4) @(negedge core_clk);
+      core_rst_n = 1'b1;
+      #(100.0 + 0.7 * k);
+      expect_read(GATE_STATUS, 32'h0000_001F, 32'h0);
+    end
 
     // software waits for the switch core to empty the port's buffers
     wait_switch_core_empty(5000.0);
@@ -1327,6 +1356,20 @@ module llr_tile_tb;
         fail($sformatf("port %0d delivered %0d error-marked packets over two link drops", p, sink_error_packets[p]));
       end
     end
+
+    // drops in a pause of the far end, then receive fifo overflows
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+    end
+    for (int p = 0; p < 4; p++) begin
+      case_drop_open_delivery(p);
+    end
+    case_fifo_overflow();
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+    end
+    #1500.0;
+    drain_and_check(4'hF, 5000.0);
   endtask
 
   // bring-up registers with the link down, and accesses around gate-off
@@ -1523,6 +1566,13 @@ module llr_tile_tb;
     for (int q = 0; q < 4; q++) begin
       check_credit_restored(q);
     end
+
+    // register writes around the gate of a quiet port
+    if (by_software) begin
+      bring_up_write_sweep();
+    end else begin
+      clear_write_sweep();
+    end
   endtask
 
   // cases from the protocol models
@@ -1607,6 +1657,9 @@ module llr_tile_tb;
 
   task automatic test_model_cases();
     logic [31:0] rdata;
+    logic [31:0] duplicates_before;
+    logic [31:0] crc_errors_before;
+    word_t words[$];
     int discarded;
     int duplicates;
     int timeouts;
@@ -1673,13 +1726,21 @@ module llr_tile_tb;
     wait_active(1, 3000.0, start);
     expect_status(1, DISCARDED, 32'hFFFF_FFFF, rdata, "DISCARDED across the next episode");
 
-    // port 2: an INIT_ACK out of nowhere while ACTIVE
+    // port 2: an INIT_ACK out of nowhere while ACTIVE, with a duplicate right
+    // behind it, which the receive check holds back for a cycle
+    register_read(port_status(2, DUPLICATES), duplicates_before);
+    register_read(port_status(2, CRC_ERRORS), crc_errors_before);
     for (int k = 0; k < 3; k++) begin
+      core_packet(words, 2, 2, 1_000_000 + k, 1);
+      stamp_packet(words, 0, partner[2].tx_next - 12'd100, partner[2].expected - 12'd1, 0);
       injected[2].push_back(seal_control(control_word(TYPE_INIT_ACK, 12'(k * 1000), 12'(k * 700 + 5), 1'(k))));
+      injected[2].push_back(words[0]);
       #300.0;
     end
     expect_status(2, LINK, 32'h7, 32'h6, "link state after stale INIT_ACK words");
     expect_status(2, DISCARDED, 32'hFFFF_FFFF, 32'd0, "DISCARDED after stale INIT_ACK words");
+    expect_status(2, DUPLICATES, 32'hFFFF_FFFF, duplicates_before + 3, "DUPLICATES behind stale INIT_ACK words");
+    expect_status(2, CRC_ERRORS, 32'hFFFF_FFFF, crc_errors_before, "CRC_ERRORS with duplicates behind stale INIT_ACK words");
     if (tx_init_words[2] != 1) fail($sformatf("port 2 sent %0d INIT words, one expected", tx_init_words[2]));
 
     // port 2: the far end's stand-alone ACK for the tile's only packet is lost
@@ -1745,6 +1806,9 @@ module llr_tile_tb;
     $display("port 3 TABLE_FULL %0d", rdata);
     if (rdata == 0) fail("port 3 TABLE_FULL stayed 0 with the table full and a first word waiting");
 
+    // port 3: the far end starts an episode while the tile's packets are lost
+    case_episode_replay(3);
+
     drain_and_check(4'hF, 5000.0);
     check_discards(0, discarded, "far end reset with a corrupted INIT");
     for (int v = 0; v < 8; v++) begin
@@ -1759,6 +1823,374 @@ module llr_tile_tb;
     for (int p = 0; p < 4; p++) begin
       if (partner[p].crc_errors != 0) fail($sformatf("port %0d far end counted %0d crc errors", p, partner[p].crc_errors));
     end
+  endtask
+
+  // directed cases of the credit, link-down and model case runs
+
+  // The far end starts an INIT episode while the tile's last packets are lost
+  // on the line. An ACK and an FC word that arrive in INIT are dropped, and
+  // the completion replays the lost packets at once.
+  task automatic case_episode_replay(int p);
+    logic [31:0] rdata;
+    logic [11:0] tile_next;
+    logic [11:0] totals[8];
+    logic [11:0] limits[8];
+    logic [31:0] timeouts;
+    int packets;
+    int lost;
+    int accepted_before;
+    real took;
+    real active_at;
+
+    stop_traffic(p);
+    wait_table_empty(p, 3000.0);
+    #500.0;
+    register_read(port_status(p, TIMEOUTS), timeouts);
+
+    // packets that only a replay brings to the far end
+    accepted_before = partner[p].accepted_count;
+    faults[p].out_drop_data = 100;
+    packets = source_packets[p];
+    source_enable[p] = 1'b1;
+    while (source_packets[p] - packets < 3) #1.0;
+    source_enable[p] = 1'b0;
+    while (source_busy[p]) #1.0;
+    #200.0;
+    faults[p].out_drop_data = 0;
+    lost = source_packets[p] - packets;
+    expect_status(p, TABLE, 32'h3F, lost, "table entries with the last packets lost");
+    register_read(port_status(p, SEQ), rdata);
+    tile_next = rdata[11:0];
+
+    // the far end's first answer to the tile's INIT is lost, so the episode
+    // lasts one INIT period
+    faults[p].in_drop_init_ack = 1;
+    injected[p].push_back(seal_control(control_word(TYPE_INIT, partner[p].tx_next, partner[p].expected, 1'b1)));
+    #200.0;
+    expect_status(p, LINK, 32'h3, 32'd1, "link state after the far end's INIT");
+    for (int v = 0; v < 8; v++) begin
+      totals[v] = partner[p].fctbs[v];
+      limits[v] = partner[p].abr[v] + 12'(partner[p].vl_size[v]) - 12'(partner[p].occupied[v]);
+    end
+    injected[p].push_back(seal_control(control_word(TYPE_ACK, 12'd0, tile_next - 12'd1, 1'b1)));
+    injected[p].push_back(fc_word(partner[p].tx_next - 12'd2, totals, limits));
+    #100.0;
+    expect_status(p, TABLE, 32'h3F, lost, "table entries after an ACK word in INIT");
+    expect_status(p, LINK, 32'h3, 32'd1, "link state after an ACK and an FC word in INIT");
+
+    wait_active(p, 3000.0, took);
+    active_at = $realtime;
+    while (partner[p].accepted_count - accepted_before < lost && $realtime - active_at < 600.0) #10.0;
+    if (partner[p].accepted_count - accepted_before < lost) begin
+      fail($sformatf("port %0d INIT completion with %0d packets lost left %0d at the far end within 600 ns", p, lost,
+                     lost - (partner[p].accepted_count - accepted_before)));
+    end
+    expect_status(p, TIMEOUTS, 32'hFFFF_FFFF, timeouts, "TIMEOUTS after a replay at INIT completion");
+    faults[p].in_drop_init_ack = 0;
+    start_traffic(p, 8);
+  endtask
+
+  // A stand-alone ACK and an FC word both fall due during a long packet,
+  // sent on VL15 so that it needs no credit. At its end the FC word goes
+  // first and the ACK follows.
+  task automatic case_fc_before_ack(int p);
+    int sent;
+    int acks_before;
+    int timeouts_before;
+    int vl_mask = source_vl_mask[p];
+    bit vl15 = source_vl15[p];
+    int random_length = source_random_length[p];
+    int length = source_length[p];
+    real start;
+
+    stop_traffic(p);
+    wait_table_empty(p, 3000.0);
+    #500.0;
+    register_write(port_status(p, ACK_SENT), 32'h0);
+    acks_before = tx_ack_words[p];
+    timeouts_before = partner[p].timeouts;
+    source_vl_mask[p] = 8'h00;
+    source_vl15[p] = 1'b1;
+    source_random_length[p] = 0;
+    source_length[p] = 128;
+    for (int k = 0; k < 2; k++) begin
+      sent = partner[p].sent_count;
+      partner[p].send_data = 1'b1;
+      while (partner[p].sent_count == sent) #1.0;
+      partner[p].send_data = 1'b0;
+      #(90.0 + 20.0 * k);
+      source_enable[p] = 1'b1;
+      while (!source_busy[p]) #0.5;
+      source_enable[p] = 1'b0;
+      start = $realtime;
+      while (partner[p].unacked.size() != 0 && $realtime - start < 1000.0) #5.0;
+      if (partner[p].unacked.size() != 0) begin
+        fail($sformatf("port %0d far end packet not acknowledged within 1000 ns, ACK due with an FC word", p));
+      end
+      #200.0;
+    end
+    if (partner[p].timeouts != timeouts_before) begin
+      fail($sformatf("port %0d far end timed out %0d times waiting for an ACK", p, partner[p].timeouts - timeouts_before));
+    end
+    expect_status(p, ACK_SENT, 32'hFFFF_FFFF, tx_ack_words[p] - acks_before, "ACK_SENT against the ACK words on the line");
+    source_vl_mask[p] = vl_mask;
+    source_vl15[p] = vl15;
+    source_random_length[p] = random_length;
+    start_traffic(p, length);
+  endtask
+
+  // VL15 goes without credit, and one-block packets stop exactly at the
+  // limit that the far end advertised.
+  task automatic case_credit_edge(int p);
+    logic [31:0] rdata;
+    int size = partner[p].vl_size[7];
+    real hold_ns = partner[p].hold_ns;
+    int vl_mask = source_vl_mask[p];
+    bit vl15 = source_vl15[p];
+    int random_length = source_random_length[p];
+    int length = source_length[p];
+    int packets;
+    real start;
+
+    stop_traffic(p);
+    wait_table_empty(p, 3000.0);
+    start = $realtime;
+    while (partner[p].occupied[7] != 0 && $realtime - start < 2000.0) #50.0;
+    source_random_length[p] = 0;
+
+    // no credit on VL 7
+    partner[p].vl_size[7] = 0;
+    partner[p].fc_due = 1'b1;
+    #400.0;
+    register_read(port_status(p, TX_CREDIT + 10'(4 * 7)), rdata);
+    if (rdata[11:0] != rdata[27:16]) begin
+      fail($sformatf("port %0d VL7 limit %0d and total %0d after an FC word that gives no credit", p, rdata[11:0],
+                     rdata[27:16]));
+    end
+    source_vl_mask[p] = 8'h00;
+    source_vl15[p] = 1'b1;
+    source_length[p] = 2;
+    packets = source_packets[p];
+    source_enable[p] = 1'b1;
+    #300.0;
+    source_enable[p] = 1'b0;
+    if (source_packets[p] - packets < 10) begin
+      fail($sformatf("port %0d took %0d VL15 packets in 300 ns with no credit on VL 7", p, source_packets[p] - packets));
+    end
+
+    // four blocks on VL 7, held by the far end for the whole case
+    partner[p].vl_size[7] = 4;
+    partner[p].hold_ns = 4000.0;
+    partner[p].fc_due = 1'b1;
+    start = $realtime;
+    while (source_busy[p] && $realtime - start < 1000.0) #10.0;
+    #400.0;
+    register_read(port_status(p, TX_CREDIT + 10'(4 * 7)), rdata);
+    if (rdata[11:0] - rdata[27:16] != 12'd4) begin
+      fail($sformatf("port %0d VL7 limit %0d and total %0d after an FC word that gives 4 blocks", p, rdata[11:0],
+                     rdata[27:16]));
+    end
+    source_vl_mask[p] = 8'h80;
+    source_vl15[p] = 1'b0;
+    source_length[p] = 1;
+    packets = source_packets[p];
+    source_enable[p] = 1'b1;
+    #500.0;
+    source_enable[p] = 1'b0;
+    if (source_packets[p] - packets != 4) begin
+      fail($sformatf("port %0d took %0d one-block VL7 packets on 4 blocks of credit", p, source_packets[p] - packets));
+    end
+
+    partner[p].vl_size[7] = size;
+    partner[p].hold_ns = hold_ns;
+    partner[p].fc_due = 1'b1;
+    start = $realtime;
+    while (source_busy[p] && $realtime - start < 1000.0) #10.0;
+    if (source_busy[p]) fail($sformatf("port %0d VL7 packet still waiting after the credit returned", p));
+    source_vl_mask[p] = vl_mask;
+    source_vl15[p] = vl15;
+    source_random_length[p] = random_length;
+    start_traffic(p, length);
+  endtask
+
+  // A switch-core stall overflows the receive fifo in the middle of a long
+  // packet. The rest of it is dropped up to the next sop, so the truncated
+  // packet is abandoned and counted, and no crc error follows.
+  task automatic overflow_port(int p);
+    real start;
+    for (int k = 0; k < 2; k++) begin
+      start = $realtime;
+      while (sink_open_words[p] != 20 + 30 * k && $realtime - start < 3000.0) #0.5;
+      if (sink_open_words[p] != 20 + 30 * k) begin
+        fail($sformatf("port %0d never delivered word %0d of a packet", p, 20 + 30 * k));
+        return;
+      end
+      sink_stall_cycles[p] = 40;
+      #800.0;
+    end
+  endtask
+
+  task automatic case_fifo_overflow();
+    logic [31:0] rdata;
+    for (int p = 0; p < 4; p++) begin
+      clear_counters(p);
+      register_write(port_status(p, RX_DROPS), 32'h0);
+      source_enable[p] = 1'b0;
+      partner[p].packet_length = 128;
+    end
+    fork
+      overflow_port(0);
+      overflow_port(1);
+      overflow_port(2);
+      overflow_port(3);
+    join
+    for (int p = 0; p < 4; p++) begin
+      partner[p].packet_length = 8;
+    end
+    #1500.0;
+    for (int p = 0; p < 4; p++) begin
+      expect_status(p, CRC_ERRORS, 32'hFFFF_FFFF, 32'd0, "CRC_ERRORS after receive fifo overflows");
+      register_read(port_status(p, RX_DROPS), rdata);
+      if (rdata == 0) fail($sformatf("port %0d counted no truncated packet after two receive fifo overflows", p));
+    end
+  endtask
+
+  // The far end pauses in the middle of a packet, and the link drops once
+  // every word before the pause has reached the switch core. The port has
+  // nothing to send, and the drain still closes the open delivery before
+  // the port goes idle.
+  task automatic case_drop_open_delivery(int p);
+    real waited;
+    real dropped_at;
+    real took;
+    int errors_before;
+
+    source_enable[p] = 1'b0;
+    partner[p].packet_length = 128;
+    waited = $realtime;
+    while (!(partner[p].out_words.size() inside {[40:80]}) && $realtime - waited < 5000.0) @(posedge pcs_clk[p]);
+    if (!(partner[p].out_words.size() inside {[40:80]})) begin
+      fail($sformatf("port %0d far end never sent the middle of a packet", p));
+      return;
+    end
+    far_end_pause[p] = 40;
+
+    // one line delay and 15 pcs cycles later the pause has reached the switch core
+    #((real'(line_delay_cycles) + 15.0) * PCS_PERIOD_NS);
+    @(negedge pcs_clk[p]);
+    errors_before = sink_error_packets[p];
+    if (sink_open_words[p] == 0) fail($sformatf("port %0d no delivery open in the far end's pause", p));
+    link_up[p] = 1'b0;
+    dropped_at = $realtime;
+    while (sink_error_packets[p] == errors_before && $realtime - dropped_at < 2000.0) #0.5;
+    took = $realtime - dropped_at;
+    $display("port %0d link down in a pause of the far end: error-marked last word after %0.1f ns", p, took);
+    if (took > 64.0 * core_period_ns) begin
+      fail($sformatf("port %0d open receive packet closed %0.1f ns after link down, bound %0.1f ns", p, took,
+                     64.0 * core_period_ns));
+    end
+    wait_gate(p, 1'b0, 3000.0);
+    @(negedge pcs_clk[p]);
+    link_up[p] = 1'b1;
+    wait_active(p, 3000.0, took);
+    partner[p].packet_length = 8;
+  endtask
+
+  // A clearing write to quiet port 0 swept across gate-off. The link drops in
+  // 0.15 ns steps over the few cycles in which the drain meets the write's
+  // decode. Without reg_error the write clears the counter, and with it the
+  // counter keeps its value, also once the port runs again.
+  task automatic clear_write_sweep();
+    logic [31:0] rdata;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    word_t bad;
+    bit error;
+    int cleared[2];
+    real took;
+
+    bad = seal_control(control_word(TYPE_ACK, 12'd0, 12'd0, 1'b1));
+    bad[100] = ~bad[100];
+    count_before = 0;
+    for (int k = 0; k < 24; k++) begin
+      if (count_before == 0) begin
+        wait_active(0, 3000.0, took);
+        injected[0].push_back(bad);
+        #100.0;
+        register_read(port_status(0, CRC_ERRORS), count_before);
+        if (count_before == 0) fail("port 0 counted no crc error for a corrupted ACK word");
+      end
+      @(negedge cfg_clk);
+      fork
+        begin
+          #(70.0 + 0.15 * k);
+          @(negedge pcs_clk[0]);
+          link_up[0] = 1'b0;
+        end
+      join_none
+      repeat (6) @(negedge cfg_clk);
+      reg_access(1'b1, port_status(0, CRC_ERRORS), 32'h0, rdata, error, 1'b1);
+      cleared[error]++;
+      #150.0;
+      @(negedge pcs_clk[0]);
+      link_up[0] = 1'b1;
+      wait_gate(0, 1'b1, 3000.0);
+      register_read(port_status(0, CRC_ERRORS), count_after);
+      if (count_after != (error ? count_before : 32'h0)) begin
+        fail($sformatf("port 0 CRC_ERRORS went from %0d to %0d across a clearing write that returned reg_error %0d",
+                       count_before, count_after, error));
+      end
+      count_before = count_after;
+    end
+    $display("clearing writes around gate-off: %0d done, %0d with reg_error", cleared[0], cleared[1]);
+    if (cleared[0] == 0 || cleared[1] == 0) fail("the clearing write sweep did not cross gate-off");
+  endtask
+
+  // A bring-up write to quiet port 3 swept across gate-on, the link rising in
+  // 0.12 ns steps around the cycle in which the write is decoded. It takes
+  // effect exactly when it completes without reg_error.
+  task automatic bring_up_write_sweep();
+    logic [31:0] rdata;
+    logic [31:0] current;
+    logic [31:0] value;
+    logic [31:0] programmed;
+    bit error;
+    int written[2];
+    real took;
+
+    @(negedge pcs_clk[3]);
+    link_up[3] = 1'b0;
+    wait_gate(3, 1'b0, 3000.0);
+    register_read(port_ctrl(3) + 16'h0010, current);
+    programmed = current;
+    for (int k = 0; k < 24; k++) begin
+      value = k % 2 ? {4'h0, 12'd1024, 4'h0, 12'd1024} : {4'h0, 12'd1000, 4'h0, 12'd1000};
+      @(negedge cfg_clk);
+      fork
+        begin
+          #(13.0 + 0.12 * k);
+          @(negedge pcs_clk[3]);
+          link_up[3] = 1'b1;
+        end
+      join_none
+      reg_access(1'b1, port_ctrl(3) + 16'h0010, value, rdata, error, 1'b1);
+      written[error]++;
+      register_read(port_ctrl(3) + 16'h0010, rdata);
+      if ((rdata & 32'h0FFF_0FFF) != (error ? current : value)) begin
+        fail($sformatf("port 3 VL_SIZE reads 0x%08h after a write of 0x%08h that returned reg_error %0d, before 0x%08h",
+                       rdata, value, error, current));
+      end
+      current = rdata & 32'h0FFF_0FFF;
+      @(negedge pcs_clk[3]);
+      link_up[3] = 1'b0;
+      wait_gate(3, 1'b0, 3000.0);
+    end
+    $display("bring-up writes around gate-on: %0d taken, %0d with reg_error", written[0], written[1]);
+    if (written[0] == 0 || written[1] == 0) fail("the bring-up write sweep did not cross gate-on");
+    register_write(port_ctrl(3) + 16'h0010, programmed);
+    @(negedge pcs_clk[3]);
+    link_up[3] = 1'b1;
+    wait_active(3, 3000.0, took);
   endtask
 
   task automatic check_credit_restored(int p);
