@@ -40,6 +40,9 @@ if {$top eq "llr_tile"} {
 }
 link_design $top
 
+# The tile's own scan chains are stitched in placement, so its constraints
+# time every scan port against core_clk here.
+set ::scan_chains_unstitched 1
 read_sdc -read_dir /opt/signoff $sdc
 
 # Budgets on core_clk and cfg_clk count from the registers' mean clock arrival, so those clocks are
