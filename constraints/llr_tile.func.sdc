@@ -73,12 +73,13 @@ set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] [get_ports sca
 set_input_delay {*}$core_outside -min 0.0 [get_ports scan_en]
 
 # Each chain stays in one clock domain, and its ports are timed against that
-# clock. The layout flow and sign-off name the chain list, which gives each
-# chain's clock and which the stitch checks. Before the chains exist, in
-# synthesis, every scan port is timed against core_clk.
+# clock, which the chain list gives and the stitch checks. Synthesis, where
+# the tile's own chains do not exist yet, times every scan port against
+# core_clk.
 set chain_clock [dict create]
-if {[info exists ::scan_chain_list]} {
-    set chain_list [open $::scan_chain_list]
+set chain_listed [expr {![info exists ::scan_chains_unstitched]}]
+if {$chain_listed} {
+    set chain_list [open constraints/llr_tile.scan_chains.tsv]
     while {[gets $chain_list line] >= 0} {
         if {[string match "#*" $line] || [string match "scan_in\t*" $line]} {
             continue
@@ -94,7 +95,7 @@ foreach port [get_ports -quiet {scan_in* scan_out*}] {
     set name [get_name $port]
     if {[dict exists $chain_clock $name]} {
         set clock [dict get $chain_clock $name]
-    } elseif {[info exists ::scan_chain_list]} {
+    } elseif {$chain_listed} {
         error "$name is not in the scan chain list"
     } else {
         set clock core_clk

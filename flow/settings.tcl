@@ -47,7 +47,7 @@ proc read_technology {} {
   read_lef $sram_lef
 }
 
-# the tile's scan chains with their clocks, for its functional constraints
+# the tile's scan chains with their clocks, which the stitch checks
 set ::scan_chain_list $root/constraints/llr_tile.scan_chains.tsv
 
 # routing layers

@@ -2,10 +2,8 @@ include = "signoff/llr_tile.limits.toml"
 design = "design.json"
 
 # the layout's folder; another may be named with -D stage=FOLDER
-# scan_chain_list: the stitched chains' clocks, read by the functional constraints
 [vars]
 stage = "build/tile"
-scan_chain_list = "constraints/llr_tile.scan_chains.tsv"
 
 [files]
 synth = "build/syn/llr_tile/llr_tile.v"
