@@ -168,7 +168,8 @@ by reading and ran nothing. Each result names the run and commit that produced i
        strip strap of the grid (run tile 7, commit 49bd9a0) five single
        gcells at and beside that spot are one track over, none at a column
        boundary; detailed routing ends with no marker, and the sign-off DRC
-       passes.
+       passes. Run tile 9 (commit e9d60f0) again has five single gcells one
+       track over and no router marker.
    * - DR-11
      - high
      - With the partitions at the south edge, a crossbar output travels 150
@@ -185,16 +186,18 @@ by reading and ran nothing. Each result names the run and commit that produced i
        sign-off run (+25.4 ps, run port 6; +27.1 ps, run port 7). Flat
        timing of the tile with the partitions' netlists and parasitics met
        setup at SS by 12.3 ps and hold at FF by 11.1 ps on run tile 6
-       (commit ef9a624), and misses setup at SS by 16.5 ps on run tile 7
+       (commit ef9a624), and missed setup at SS by 16.5 ps on run tile 7
        (commit 49bd9a0) on crossbar inputs into the partitions, where hold
-       buffers that the tile's view-based timing asked for cost more than
-       the flat reference leaves (open, ``flat_setup_ss`` in
-       ``signoff/pending``); hold at FF is met by 9.5 ps. The tile's
-       sign-off slack check passed in run tile 6 (setup +7.9 ps at SS, hold
-       +7.6 ps at FF); in run tile 7 it meets hold (+12.6 ps at FF) and the
-       crossbar output and PCS paths, and misses setup by 2.0 ps on five
-       free-count inputs into the tile's accumulators, which the ECO stage
-       addresses.
+       buffers cost more than the budgets left. The flow had chosen the
+       reference register of the port budgets before the tree was finished
+       and before any wire existed, 38 ps before the finished tree's mean;
+       with the budgets taken again before each repair (commit fba7646), flat
+       timing of run tile 9 meets setup at SS by 3.7 ps and hold at FF by
+       10.4 ps. The tile's sign-off slack check passed in run tile 6 (setup
+       +7.9 ps at SS, hold +7.6 ps at FF), missed setup by 2.0 ps in run
+       tile 7 and by 22.7 ps in run tile 8 (the misplaced reference), and
+       passes in run tile 9 (setup +10.9 ps at SS, hold +7.7 ps at FF, from
+       an ``--only`` run with the constraints of commit 1d78904).
    * - R2-1
      - high
      - A link drops with packets 10 to 14 unacknowledged (10 to 12 received,

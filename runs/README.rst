@@ -171,6 +171,26 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 5,678.9
      - 9.9% of the free core
      - Tile with the scan ports in the RTL, and its whole sign-off
+   * - tile 8
+     - routed, filled, GDS; whole sign-off stopped after drc (routing check in its second strip)
+     - -22.7 (420 endpoints)
+     - -3,288
+     - (not read)
+     - 5 gcells one track over
+     - 0 router, 74 V4 and 15 V5 deck faults in sampled windows
+     - 6,177.2
+     - 10.8% of the free core
+     - Partition pin stubs, the port budget reference and a clean build
+   * - tile 9
+     - routed, filled, GDS; whole sign-off running (routing check unfinished), slack from an ``--only`` run
+     - +10.9
+     - 0
+     - +7.7
+     - 5 gcells one track over
+     - 0 router, 0 deck (sign-off drc passed)
+     - 6,093.3
+     - 10.6% of the free core
+     - Partition pin stubs, the port budget reference and a clean build
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
@@ -182,7 +202,10 @@ whole runs' verdict lines are in "Whole sign-off of the partition with scan"
 and "Whole sign-off of the tile with scan". Port 7 was made from commit ffdd0a7
 and tile 7 from commit 49bd9a0 (RTL of b1203c7, which declares the scan ports);
 their records are "Partition sign-off with the scan ports in the RTL" and
-"Tile with the scan ports in the RTL, and its whole sign-off".
+"Tile with the scan ports in the RTL, and its whole sign-off". Tile 8 was
+made from commit eaa86a5 and tile 9 from commit e9d60f0, whose timing figures
+come from the constraints of commit 1d78904 on the same layout; their record
+is "Partition pin stubs, the port budget reference and a clean build".
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
 
