@@ -108,9 +108,13 @@ the chain list named there was never read and every scan port was timed on
 ``scan_out36`` taking register port data out of ``cfg_clk``. Since commit
 1d78904 the constraints read the list in every session but synthesis, which
 the synthesis script marks; the synthesized netlist stays the same file.
-An ``--only`` run with those constraints on the tile 9 layout passed
-crossings (7 of 7), parasitics, electrical (13 of 13), slack (36 of 36) and
-corners.
+An ``--only`` run with those constraints on the tile 9 layout passed all it
+ran: crossings (7 of 7), parasitics, electrical (13 of 13), slack (36 of
+36), corners, clocks (40 of 40), constrained (19 of 19), exceptions and sdc
+(25 of 25)::
+
+    figures: setup_slack_ns=0.010858 hold_slack_ns=0.007708 clock_skew_ns=0.043
+    port_skew_ns=0.0237 clock_slew_ps=38.4 timed_endpoints=28986
 
 Tile 9
 ------
