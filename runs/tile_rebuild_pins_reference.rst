@@ -113,8 +113,8 @@ ran: crossings (7 of 7), parasitics, electrical (13 of 13), slack (36 of
 36), corners, clocks (40 of 40), constrained (19 of 19), exceptions and sdc
 (25 of 25)::
 
-    figures: setup_slack_ns=0.010858 hold_slack_ns=0.007708 clock_skew_ns=0.043
-    port_skew_ns=0.0237 clock_slew_ps=38.4 timed_endpoints=28986
+    figures: setup_slack_ns=0.010858 hold_slack_ns=0.007708 clock_skew_ns=0.043025
+    port_skew_ns=0.0236675 clock_slew_ps=38.379 timed_endpoints=28986
 
 Tile 9
 ------
