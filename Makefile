@@ -132,17 +132,21 @@ scan-chain-list:
 	    '# stitch fails where the chains that it builds differ from this list.'; \
 	  cut -f1-3 $(BUILD)/tile/scan_chains.tsv; } > constraints/llr_tile.scan_chains.tsv
 
-# full sign-off, outside CI, one level at a time, then the own checks on the
-# routed layouts; every step runs, and any failure fails the target
+# full sign-off, outside CI, one level at a time, while the own checks run on
+# the routed layouts beside it (their output in $(BUILD)/own-layout-checks.log);
+# every step runs, and any failure fails the target
 # (SIGNOFF_ARGS=--record renews runs/signoff.csv)
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 8
 OWN_LAYOUT_CHECKS := check-floorplan check-floorplan-tile own-checks scan-shift-port scan-shift-tile \
   tile-trunk-report tile-enable-report
 
 signoff: $(LAYOUT_FINAL_TARGETS)
 	status=0; \
-	signoff run signoff/llr_port.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
-	signoff run signoff/llr_tile.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k $(OWN_LAYOUT_CHECKS) SCAN_SHIFT_PORT_NETLIST=$(BUILD)/port/final.v \
-	  SCAN_SHIFT_TILE_NETLIST=$(BUILD)/tile/final.v || status=1; \
+	  SCAN_SHIFT_TILE_NETLIST=$(BUILD)/tile/final.v > $(BUILD)/own-layout-checks.log 2>&1 & own=$$!; \
+	signoff run signoff/llr_port.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/llr_tile.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) || status=1; \
+	wait $$own || { echo "own layout checks failed: $(BUILD)/own-layout-checks.log"; status=1; }; \
+	tail -n 40 $(BUILD)/own-layout-checks.log; \
 	exit $$status
