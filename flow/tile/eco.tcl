@@ -73,7 +73,11 @@ set endpoints {}
 set left {}
 proc hold_slack {endpoint} {
   set slacks {}
-  foreach end [find_timing_paths -path_delay min -corner ff -to [get_pins $endpoint]] {
+  # an endpoint is a register pin or an output port
+  set object [get_pins -quiet $endpoint]
+  if {![llength $object]} { set object [get_ports -quiet $endpoint] }
+  if {![llength $object]} { error "eco: endpoint $endpoint is neither a pin nor a port" }
+  foreach end [find_timing_paths -path_delay min -corner ff -to $object] {
     lappend slacks [get_property $end slack]
   }
   return [expr {[llength $slacks] ? [tcl::mathfunc::min {*}$slacks] : 1e9}]
@@ -138,7 +142,11 @@ dict for {endpoint figures} $left {
 # hold at the fast corner on every endpoint whose path changed
 set low {}
 foreach endpoint [lsort -unique $endpoints] {
-  foreach end [find_timing_paths -path_delay min -corner ff -to [get_pins $endpoint]] {
+  # an endpoint is a register pin or an output port
+  set object [get_pins -quiet $endpoint]
+  if {![llength $object]} { set object [get_ports -quiet $endpoint] }
+  if {![llength $object]} { error "eco: endpoint $endpoint is neither a pin nor a port" }
+  foreach end [find_timing_paths -path_delay min -corner ff -to $object] {
     if {[get_property $end slack] < $hold_floor} {
       lappend low "$endpoint [format %.2f [get_property $end slack]] ps"
     }
