@@ -45,6 +45,151 @@ set power [open $out/llr_port_$corner.power w]
 puts $power [lindex [sta::design_power [sta::cmd_corner]] 3]
 close $power
 
+# The partition's wire that lands on a pin is written as an obstruction on
+# the pin's layer. To the tile it is then a foreign shape on the pin's own
+# metal, and each pin's end-of-line keep-out meets it. Each such stub that
+# lies within the edge band, overlaps exactly one pin and touches no other
+# obstruction on its layer is moved into that pin's port; a stub that runs
+# on into the partition stays an obstruction.
+# The abstract has no cut layers, so the partition's own vias on and beside
+# its pins are hidden from the tile's router. Each signal pin's shapes are
+# therefore also drawn as obstructions on the metal layers just below and
+# above it (within M1 to M6, the partition's layers), which leaves the tile's
+# router no room for a via on a pin: it reaches each pin on the pin's own
+# layer from outside the outline.
+proc rects_overlap {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+proc rects_touch {a b} {
+  lassign $a ax0 ay0 ax1 ay1
+  lassign $b bx0 by0 bx1 by1
+  expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
+}
+
+proc join_pin_stubs {abstract width height} {
+  set band 1.0
+  set lines [split $abstract \n]
+  set pin ""
+  set section ""
+  set layer ""
+  set pin_rects {}
+  set obs {}
+  set port_end {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    set words [regexp -all -inline {\S+} [lindex $lines $i]]
+    switch -- [lindex $words 0] {
+      PIN { set pin [lindex $words 1]; set section pin }
+      PORT { set section port }
+      OBS { set section obs }
+      LAYER { set layer [lindex $words 1] }
+      RECT {
+        set rect [lrange $words 1 4]
+        if {$section eq "port" && $pin ni {VDD VSS}} {
+          lappend pin_rects [list $pin $layer $rect]
+        } elseif {$section eq "obs"} {
+          lappend obs [list $i $layer $rect]
+        }
+      }
+      END {
+        if {$section eq "port"} {
+          dict set port_end $pin $i
+          set section pin
+        } elseif {$section eq "obs"} {
+          set section ""
+        }
+      }
+    }
+  }
+  if {[llength $pin_rects] == 0 || [llength $obs] == 0} {
+    error "abstract: no pin or obstruction rectangles read"
+  }
+  set pins_on {}
+  foreach entry $pin_rects {
+    dict lappend pins_on [lindex $entry 1] $entry
+  }
+  set obs_on {}
+  foreach shape $obs {
+    dict lappend obs_on [lindex $shape 1] $shape
+  }
+  set moved {}
+  set kept 0
+  dict for {layer shapes} $obs_on {
+    if {![dict exists $pins_on $layer]} { continue }
+    foreach shape $shapes {
+      lassign $shape line layer rect
+      lassign $rect x0 y0 x1 y1
+      if {!($x1 <= $band || $x0 >= $width - $band || $y1 <= $band || $y0 >= $height - $band)} { continue }
+      set owners {}
+      foreach entry [dict get $pins_on $layer] {
+        if {[rects_overlap $rect [lindex $entry 2]]} {
+          lappend owners [lindex $entry 0]
+        }
+      }
+      set owners [lsort -unique $owners]
+      if {[llength $owners] == 0} { continue }
+      if {[llength $owners] > 1} {
+        error "abstract: obstruction $layer $rect overlaps pins $owners"
+      }
+      set alone 1
+      foreach other $shapes {
+        if {[lindex $other 0] != $line && [rects_touch $rect [lindex $other 2]]} {
+          set alone 0
+          break
+        }
+      }
+      if {$alone} {
+        dict lappend moved [lindex $owners 0] [list $line $layer $rect]
+      } else {
+        incr kept
+      }
+    }
+  }
+  if {[dict size $moved] == 0} {
+    error "abstract: no pin stub found among the obstructions"
+  }
+  set drop {}
+  set insert {}
+  dict for {name stubs} $moved {
+    set text {}
+    foreach stub $stubs {
+      lassign $stub line layer rect
+      dict set drop $line 1
+      lappend text "      LAYER $layer ;" "        RECT  $rect ;"
+    }
+    dict set insert [dict get $port_end $name] $text
+  }
+  set layers {M1 M2 M3 M4 M5 M6}
+  set covers {}
+  set pin_shapes $pin_rects
+  dict for {name stubs} $moved {
+    foreach stub $stubs { lappend pin_shapes [list $name [lindex $stub 1] [lindex $stub 2]] }
+  }
+  foreach entry $pin_shapes {
+    lassign $entry name layer rect
+    set index [lsearch -exact $layers $layer]
+    if {$index < 0} { error "abstract: pin $name on layer $layer, outside M1 to M6" }
+    foreach next [list [expr {$index - 1}] [expr {$index + 1}]] {
+      if {$next >= 0 && $next < [llength $layers]} {
+        lappend covers "    LAYER [lindex $layers $next] ;" "     RECT  $rect ;"
+      }
+    }
+  }
+  set obs_line [lsearch -exact $lines "  OBS"]
+  if {$obs_line < 0} { error "abstract: no OBS section" }
+  set out {}
+  for {set i 0} {$i < [llength $lines]} {incr i} {
+    if {[dict exists $insert $i]} { lappend out {*}[dict get $insert $i] }
+    if {![dict exists $drop $i]} { lappend out [lindex $lines $i] }
+    if {$i == $obs_line} { lappend out {*}$covers }
+  }
+  puts "abstract: [dict size $drop] pin stubs moved into [dict size $moved] pins, $kept left as obstructions,\
+    [expr {[llength $covers] / 2}] pin covers on the layers beside the pins"
+  return [join $out \n]
+}
+
 # The abstract keeps the true shapes within 1 um of the outline, where the
 # tile's wires meet the pins and the rails reach 9 to 23 nm past the edge.
 # Inside that margin every routing layer is closed, so that no tile wire
@@ -63,6 +208,7 @@ if {$corner eq "ss"} {
   if {[regsub {  OBS\n} $abstract $closing abstract] != 1} {
     error "no obstructions found in $out/llr_port.lef"
   }
+  set abstract [join_pin_stubs $abstract [um [$die xMax]] [um [$die yMax]]]
   set file [open $out/llr_port.lef w]
   puts -nonewline $file $abstract
   close $file
