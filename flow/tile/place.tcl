@@ -27,6 +27,38 @@ foreach net_name {VDD VSS} {
 }
 place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance_in_tracks -corner_avoidance 2 {*}$exclusions
 
+# The top row's VSS rail lies on the die's north edge, and over the
+# partitions its via stacks up to the M5 straps leave gaps of 54 to 76 um,
+# against the straps' 10.8 um pitch. With 746 hold buffers placed in that
+# row its drop reached 2.94%, against 2.2%: no cell goes there.
+# The row's end and tap cells stay; the blockage fills the gaps between them.
+set die [$block getDieArea]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set row_bottom [expr {[$die yMax] - $row_height}]
+set fixed {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMin] < [$die yMax] && [$box yMax] > $row_bottom} {
+    if {![$inst isFixed]} { error "[$inst getName] lies in the top row before placement" }
+    lappend fixed [list [$box xMin] [$box xMax]]
+  }
+}
+set x [$die xMin]
+set gaps 0
+foreach span [lsort -integer -index 0 $fixed] {
+  lassign $span low high
+  if {$low > $x} {
+    odb::dbBlockage_create $block $x $row_bottom $low [$die yMax]
+    incr gaps
+  }
+  set x [expr {max($x, $high)}]
+}
+if {$x < [$die xMax]} {
+  odb::dbBlockage_create $block $x $row_bottom [$die xMax] [$die yMax]
+  incr gaps
+}
+puts "place: top row blocked in $gaps spans between [llength $fixed] fixed cells"
+
 # placement
 global_placement -timing_driven -density 0.6
 
