@@ -122,6 +122,21 @@ place_pin -pin_name core_clk -layer M4 -location [list [um [expr {([$clock_box x
 # Each switching port gets a buffer of its own, so that the chip sees one
 # known driver and load behind every pin. The spreading below places them.
 buffer_ports
+# The repairs below may take a port buffer out again (run tile 11 lost the
+# one on cfg_rst_n, which then met its synchronizer directly), so each one
+# is kept from removal and resizing.
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+  }
+}
+if {[llength $port_buffers] == 0} { error "no port buffer found after buffer_ports" }
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] port buffers kept"
 
 # spreading
 # The tile's own logic fills about a tenth of the free core, and at the
