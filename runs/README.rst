@@ -191,6 +191,46 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 6,093.3
      - 10.6% of the free core
      - Partition pin stubs, the port budget reference and a clean build
+   * - tile 9 (record)
+     - rebuilt from a clean checkout by ``make signoff``, whole sign-off with ``--record``
+     - +10.9
+     - 0
+     - +7.7
+     - 5 gcells one track over
+     - 0 router, 0 deck (sign-off drc passed); routing check: 4,488 end-of-line keep-out markers at the partitions' pins
+     - 6,093.3
+     - 10.6% of the free core
+     - Pin covers in the abstract, the top row, and the record run of tile 9
+   * - tile 10
+     - routed, filled, GDS, on the abstract with pin covers; ``--only`` stopped before drc and routing ended
+     - passed (36 of 36)
+     - 0
+     - passed
+     - 3 gcells one track over
+     - 0 router; 0 markers at the partitions in 4 strips of the routing check; IR failed (2.94% VSS)
+     - not read
+     - not read
+     - Pin covers in the abstract, the top row, and the record run of tile 9
+   * - tile 11
+     - scratch build: tile 10 with the top row kept free; ``--only`` runs
+     - +20.7
+     - 0
+     - +10.5
+     - not read
+     - 0 router; 0 markers at the partitions in 4 strips; electrical failed (port buffer of ``cfg_rst_n``)
+     - not read
+     - not read
+     - Pin covers in the abstract, the top row, and the record run of tile 9
+   * - tile 12
+     - routed, filled, GDS, with the port buffers kept; ``--only`` runs
+     - +3.5
+     - 0
+     - +8.0
+     - 1 gcell one track over
+     - 0 router; 84 markers in the routing check's first 5 strips, 1 against a partition; deck not run
+     - 5,557.8
+     - not read
+     - Pin covers in the abstract, the top row, and the record run of tile 9
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
@@ -205,7 +245,14 @@ their records are "Partition sign-off with the scan ports in the RTL" and
 "Tile with the scan ports in the RTL, and its whole sign-off". Tile 8 was
 made from commit eaa86a5 and tile 9 from commit e9d60f0, whose timing figures
 come from the constraints of commit 1d78904 on the same layout; their record
-is "Partition pin stubs, the port budget reference and a clean build".
+is "Partition pin stubs, the port budget reference and a clean build". The record run of
+tile 9 is the whole run of ``make signoff`` at commit 459ad50, on a build
+from an empty folder that gave the same final DEF and netlist files as run
+tile 9. Tile 10 was made from commit 44034bd, tile 11 in a scratch clone
+from commit 44034bd with the top-row blockage of commit 9cabfd7 (the same
+code, under an earlier wording of its comment), and tile 12 from commit
+baa4686; their record is "Pin covers in the abstract, the top row, and the
+record run of tile 9".
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
 

@@ -26,3 +26,30 @@ llr_port,setup_slack_ns,0.02713
 llr_port,synth_cells,44293
 llr_port,timed_endpoints,65969
 llr_port,wire_length_um,374537
+llr_tile,bench_port0_ack_words,0
+llr_tile,bench_port0_data_words,6241
+llr_tile,bench_port0_fc_words,8
+llr_tile,bench_port1_ack_words,0
+llr_tile,bench_port1_data_words,6241
+llr_tile,bench_port1_fc_words,8
+llr_tile,bench_port2_ack_words,0
+llr_tile,bench_port2_data_words,6241
+llr_tile,bench_port2_fc_words,8
+llr_tile,bench_port3_ack_words,0
+llr_tile,bench_port3_data_words,6241
+llr_tile,bench_port3_fc_words,8
+llr_tile,bench_port_gbps,199.7
+llr_tile,bench_replay_excess_ns,9.87
+llr_tile,cell_area_um2,5637.15
+llr_tile,core_area_um2,123795
+llr_tile,die_area_um2,123795
+llr_tile,excepted_endpoints,383
+llr_tile,exceptions,17
+llr_tile,hold_slack_ns,0.007708
+llr_tile,max_delays_ns,10.941
+llr_tile,period_ns,0.941
+llr_tile,power_mw,252.987
+llr_tile,setup_slack_ns,0.010858
+llr_tile,synth_cells,13644
+llr_tile,timed_endpoints,28986
+llr_tile,wire_length_um,1.34049e+06
