@@ -79,6 +79,11 @@ Clocks, resets and test
 
 A reset pin is held low for at least 4 cycles of its own clock with that
 clock running, and the clock keeps running for 8 cycles after the release.
+Pulses may follow each other at any spacing of one cycle or more. Any series
+of such pulses at one pin, each low for at least 4 cycles, has the effect of a
+single reset that ends at the last release: the outputs and registers after
+it are the same, no clock gate stays forced on, and no FIFO side waits for
+the other longer than after a single reset.
 
 Crossbar interface, transmit (switch core to tile)
 --------------------------------------------------
@@ -609,8 +614,11 @@ rows (first row + rows at most 256), and each VL size at most 2048. The tile
 does not check either. A share must be moved only while its port holds no
 packet for replay, that is, after a core reset and before the port's enable
 bit is first set, because a replay reads the rows of the current share. A
-change of TIMERS or PERIODS applies to the next period of each timer, and a
-period already running may end with either value.
+change of TIMERS or PERIODS applies to the count in progress. Each timer
+counts cycles from its last start and expires when its count reaches the
+period that is programmed at that moment. A timer whose count has already
+reached a newly written, lower period expires in the next cycle, and a raised
+period extends the count in progress.
 
 Port status block
 -----------------
