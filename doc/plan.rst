@@ -1222,6 +1222,49 @@ Tile outline
      - 123,795 um²
      - derived
 
+Tile size
+---------
+
+The requirement estimates about 125,000 placed cells with the sixteen SRAMs,
+from 27,000 cells per partition and 17,000 for the top's own logic. The
+synthesized design is larger, because each partition holds its transmit and
+receive FIFOs, the unacknowledged-packet table and the status counters in
+flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - part
+     - estimate
+     - synthesized
+     - placed and routed
+   * - four partitions
+     - 108,000
+     - 177,172 (4 x 44,293)
+     - 219,932 (4 x 54,983)
+   * - the top's own logic
+     - 17,000
+     - 13,664
+     - 56,994
+   * - SRAM macros
+     - 16
+     - 16
+     - 16
+   * - tile
+     - about 125,000
+     - 190,852
+     - 276,942
+
+Synthesized figures are from the RTL of commit b1203c7, which later commits
+leave unchanged. Placed and routed figures are from run tile 12 and count
+every instance that the layout holds, tap cells, scan, clock tree, repair and
+port buffers included. The top's placed count is four times its synthesized
+count, mostly 15,643 tap cells and
+the buffers that placement's repair puts on the crossbar's long wires (about
+25,000 at placement in run tile 12). The limits files carry twice the estimate as a ceiling for the size
+check, and the planned size is the one given here.
+
 Partitions stand on a 2.16 um grid in x and an 8.64 um grid in y. In x this
 is the pitch of the partition's M5 straps and a whole number of sites and of
 M1, M3 and M5 tracks, and the tile's M5 straps (10.8 um pitch) are offset to
@@ -1351,11 +1394,11 @@ Budgets
      - 595 ps
      - 480 ps (trunk 230, partition tree 250)
      - estimate
-   * - trunk delay at each gate output
+   * - trunk delay at each gate output, at SS
      - 200 to 260 ps
      - 230 ps
      - estimate
-   * - spread of the five gate outputs after routing
+   * - spread of the five gate outputs after routing, at SS, TT and FF
      - 20 ps
      - 20 ps
      - requirement
@@ -1379,6 +1422,13 @@ Budgets
      -
      - within 15 ps
      - plan
+
+The requirement gives the trunk window without a corner. It is judged at SS,
+the sign-off setup corner, at which the insertion limit is also judged. A
+buffer trunk in this library runs at about 0.62 times its SS delay at FF and
+0.75 times at TT (runs tile 9 and 12), so no trunk could hold one window at
+every corner. The spread of 20 ps is judged at SS, TT and FF on the routed
+tile, and the trunk report gives the FF and TT delays as well.
 
 Each branch (a partition, the store, the ungated logic) keeps its registers
 within a 50 ps range, 25 ps either side of its own mean. The branch means,

@@ -4,6 +4,11 @@ set views $::env(TILE_PORT_VIEWS)
 lassign [expr {[info exists ::env(TRUNK_WINDOW)] ? $::env(TRUNK_WINDOW) : "200 260"}] low high
 set spread_limit [expr {[info exists ::env(TRUNK_SPREAD)] ? $::env(TRUNK_SPREAD) : 20}]
 
+# The window is judged at the sign-off setup corner, as the insertion limit
+# is, and the spread at every corner. Other corners report their delays.
+set window_corner [expr {[info exists ::env(TRUNK_WINDOW_CORNER)] ? $::env(TRUNK_WINDOW_CORNER) : "ss"}]
+set judge_window [expr {$corner eq $window_corner}]
+
 # one corner a session, with the platform's own library releases
 read_technology
 read_lef $views/llr_port.lef
@@ -42,15 +47,25 @@ if {[llength $gates] != 5} {
 
 set failures 0
 set delays {}
-puts [format "trunk delay at %s, window %.1f to %.1f ps, spread at most %.1f ps" $corner $low $high $spread_limit]
+if {$judge_window} {
+  puts [format "trunk delay at %s, window %.1f to %.1f ps, spread at most %.1f ps" $corner $low $high $spread_limit]
+} else {
+  puts [format "trunk delay at %s, window judged at %s and reported here, spread at most %.1f ps" $corner $window_corner $spread_limit]
+}
 foreach gate $gates {
   with_output_to_variable text {report_arrival -digits 2 $gate/GCLK}
   if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
     puts "FAIL: no rising core_clk arrival at $gate/GCLK"
     exit 1
   }
-  set verdict [expr {$late >= $low && $late <= $high ? "ok" : "MISS"}]
-  if {$verdict ne "ok"} {
+  if {!$judge_window} {
+    set verdict "reported"
+  } elseif {$late >= $low && $late <= $high} {
+    set verdict "ok"
+  } else {
+    set verdict "MISS"
+  }
+  if {$verdict eq "MISS"} {
     incr failures
   }
   lappend delays $late
@@ -68,5 +83,9 @@ if {$failures} {
   puts "FAIL: $failures trunk figures miss at $corner"
   exit 1
 }
-puts "PASS: trunk at $corner"
+if {$judge_window} {
+  puts "PASS: trunk window and spread at $corner"
+} else {
+  puts "PASS: trunk spread at $corner, delays reported"
+}
 exit 0
