@@ -1,6 +1,7 @@
 LAYOUT := $(BUILD)
 PORT_NETLIST ?= $(SYN)/llr_port/llr_port.v
 PORT_SDC ?= constraints/llr_port.func.sdc
+PORT_CHAIN_LIST := constraints/llr_port.scan_chains.tsv
 TILE_NETLIST ?= $(SYN)/llr_tile/llr_tile.v
 TILE_SDC ?= constraints/llr_tile.func.sdc
 export PORT_NETLIST PORT_SDC TILE_NETLIST TILE_SDC
@@ -30,7 +31,7 @@ tile-groute: $(LAYOUT)/tile/groute.odb
 
 # partition
 $(LAYOUT)/port/floorplan.inputs.sha256: FORCE $(PORT_NETLIST)
-	$(call stamp,flow/settings.tcl flow/port/floorplan.tcl flow/scan_swap.tcl $(PORT_NETLIST) $(PORT_SDC))
+	$(call stamp,flow/settings.tcl flow/port/floorplan.tcl flow/scan_swap.tcl $(PORT_NETLIST) $(PORT_SDC) $(PORT_CHAIN_LIST))
 
 $(LAYOUT)/port/floorplan.odb: $(LAYOUT)/port/floorplan.inputs.sha256 $(PORT_NETLIST)
 	$(call pnr,flow/port/floorplan.tcl,$(@D)/floorplan.log)
@@ -43,7 +44,7 @@ $(LAYOUT)/port/pdn.odb: $(LAYOUT)/port/pdn.inputs.sha256 $(LAYOUT)/port/floorpla
 	$(call pnr,flow/port/pdn.tcl,$(@D)/pdn.log)
 
 $(LAYOUT)/port/place.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/port/place.tcl flow/scan_stitch.tcl $(PORT_SDC))
+	$(call stamp,flow/settings.tcl flow/port/place.tcl flow/scan_stitch.tcl $(PORT_SDC) $(PORT_CHAIN_LIST))
 
 $(LAYOUT)/port/place.odb $(LAYOUT)/port/place.def $(LAYOUT)/port/place.v $(LAYOUT)/port/scan_chains.tsv &: $(LAYOUT)/port/place.inputs.sha256 $(LAYOUT)/port/pdn.odb
 	$(call pnr,flow/port/place.tcl,$(@D)/place.log)
@@ -51,7 +52,7 @@ $(LAYOUT)/port/place.odb $(LAYOUT)/port/place.def $(LAYOUT)/port/place.v $(LAYOU
 	$(call picture,$(@D)/place.def,$(@D)/place.png)
 
 $(LAYOUT)/port/abstract.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/abstract.tcl $(PORT_SDC))
+	$(call stamp,flow/settings.tcl flow/abstract.tcl $(PORT_SDC) $(PORT_CHAIN_LIST))
 
 # One session a corner, so that each view holds its own corner's delays.
 # The views come from the routed partition unless PORT_ABSTRACT_SOURCE names another database.
@@ -117,14 +118,14 @@ $(PORT_STAGE_DIR)/cts.args: FORCE
 	@echo '$(CTS_ARGS)' | cmp -s - $@ || echo '$(CTS_ARGS)' > $@
 
 $(PORT_STAGE_DIR)/cts.inputs.sha256: $(PORT_STAGE_DIR)/cts.args FORCE
-	$(call stamp,flow/settings.tcl flow/port/cts.tcl $(PORT_SDC) $(PORT_STAGE_DIR)/cts.args)
+	$(call stamp,flow/settings.tcl flow/port/cts.tcl $(PORT_SDC) $(PORT_CHAIN_LIST) $(PORT_STAGE_DIR)/cts.args)
 
 $(PORT_STAGE_DIR)/cts.odb: $(PORT_STAGE_DIR)/cts.inputs.sha256 $(PORT_STAGE_DIR)/place.odb
 	$(call pnr,flow/port/cts.tcl,$(@D)/cts.log)
 	grep -E '^(placed:|Design area|tns|wns|worst slack)|CTS-0901' $(@D)/cts.log
 
 $(PORT_STAGE_DIR)/route.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/port/route.tcl $(PORT_SDC) tools/port_post_route.tcl)
+	$(call stamp,flow/settings.tcl flow/port/route.tcl $(PORT_SDC) $(PORT_CHAIN_LIST) tools/port_post_route.tcl)
 
 $(PORT_STAGE_DIR)/route.odb: $(PORT_STAGE_DIR)/route.inputs.sha256 $(PORT_STAGE_DIR)/cts.odb
 	$(call pnr,flow/port/route.tcl,$(@D)/route.log)
