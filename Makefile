@@ -55,7 +55,7 @@ synth-port: $(SYN)/llr_port/llr_port.v
 synth-tile: $(SYN)/llr_tile/llr_tile.v
 
 $(SYN)/llr_port/inputs.sha256: FORCE
-	$(call stamp,designs/llr_port.json $(PORT_FILES) constraints/llr_port.func.sdc tools/synth.tcl tools/tools.mk)
+	$(call stamp,designs/llr_port.json $(PORT_FILES) constraints/llr_port.func.sdc constraints/llr_port.scan_chains.tsv tools/synth.tcl tools/tools.mk)
 
 $(SYN)/llr_port/llr_port.v: $(SYN)/llr_port/inputs.sha256
 	@test -n "$(PORT_FILES)" || { echo "designs/llr_port.json lists no RTL"; exit 1; }
@@ -124,13 +124,15 @@ signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port 
 # placement whose chains were meant to change
 .PHONY: scan-chain-list
 scan-chain-list:
-	test -s $(BUILD)/tile/scan_chains.tsv
-	{ printf '%s\n' \
-	    '# Clock of each scan chain of llr_tile, read by the functional constraints.' \
-	    '# Written from the chain list that the stitch writes (scan_in, scan_out and' \
-	    '# clock columns of build/tile/scan_chains.tsv) by make scan-chain-list; the' \
-	    '# stitch fails where the chains that it builds differ from this list.'; \
-	  cut -f1-3 $(BUILD)/tile/scan_chains.tsv; } > constraints/llr_tile.scan_chains.tsv
+	for level in port tile; do \
+	  test -s $(BUILD)/$$level/scan_chains.tsv; \
+	  { printf '%s\n' \
+	      "# Clock of each scan chain of llr_$$level, read by the functional constraints." \
+	      '# Written from the chain list that the stitch writes (scan_in, scan_out and' \
+	      "# clock columns of build/$$level/scan_chains.tsv) by make scan-chain-list; the" \
+	      '# stitch fails where the chains that it builds differ from this list.'; \
+	    cut -f1-3 $(BUILD)/$$level/scan_chains.tsv; } > constraints/llr_$$level.scan_chains.tsv; \
+	done
 
 # full sign-off, outside CI, one level at a time, while the own checks run on
 # the routed layouts beside it (their output in $(BUILD)/own-layout-checks.log);

@@ -72,20 +72,44 @@ set_output_delay -clock pcs_clk -min 0.0 $pcs_outputs
 set_input_delay -clock pcs_clk -max $pcs_reset_budget [get_ports pcs_rst_n]
 set_input_delay -clock pcs_clk -min 0.0 [get_ports pcs_rst_n]
 
-# scan, once the chains are stitched
-# A chain stays in one clock domain, so each scan port is timed against both clocks.
-set scan_inputs [get_ports -quiet {scan_en scan_in*}]
-set scan_outputs [get_ports -quiet scan_out*]
-set pcs_outside [at_mean_arrival pcs_clk]
-foreach {outside period} [list $core_outside $core_period $pcs_outside $pcs_period] {
-    set scan_delay [expr {0.3 * $period}]
-    if {[llength $scan_inputs]} {
-        set_input_delay {*}$outside -max $scan_delay -add_delay $scan_inputs
-        set_input_delay {*}$outside -min 0.0 -add_delay $scan_inputs
+# scan
+# The test controller holds scan_en low in functional operation and raises it
+# only with every clock at the shift period, which the shift constraints time.
+set scan_enable [get_ports -quiet scan_en]
+if {[llength $scan_enable]} {
+    set_case_analysis 0 $scan_enable
+    set_input_delay {*}$core_outside -max [expr {0.3 * $core_period}] $scan_enable
+    set_input_delay {*}$core_outside -min 0.0 $scan_enable
+}
+
+# Each chain stays in one clock domain, and its ports are timed against that
+# clock, which the chain list gives and the stitch checks.
+set chain_clock [dict create]
+set chain_list [open constraints/llr_port.scan_chains.tsv]
+while {[gets $chain_list line] >= 0} {
+    if {[string match "#*" $line] || [string match "scan_in\t*" $line]} {
+        continue
     }
-    if {[llength $scan_outputs]} {
-        set_output_delay {*}$outside -max $scan_delay -add_delay $scan_outputs
-        set_output_delay {*}$outside -min 0.0 -add_delay $scan_outputs
+    lassign [split $line \t] chain_in chain_out clock
+    dict set chain_clock $chain_in $clock
+    dict set chain_clock $chain_out $clock
+}
+close $chain_list
+
+foreach port [get_ports -quiet {scan_in* scan_out*}] {
+    set name [get_name $port]
+    if {![dict exists $chain_clock $name]} {
+        error "$name is not in the scan chain list"
+    }
+    set clock [dict get $chain_clock $name]
+    set period [get_property [get_clocks $clock] period]
+    set outside [at_mean_arrival $clock]
+    if {[string match scan_in* $name]} {
+        set_input_delay {*}$outside -max [expr {0.3 * $period}] $port
+        set_input_delay {*}$outside -min 0.0 $port
+    } else {
+        set_output_delay {*}$outside -max [expr {0.3 * $period}] $port
+        set_output_delay {*}$outside -min 0.0 $port
     }
 }
 

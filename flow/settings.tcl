@@ -47,8 +47,9 @@ proc read_technology {} {
   read_lef $sram_lef
 }
 
-# the tile's scan chains with their clocks, which the stitch checks
+# each level's scan chains with their clocks, which the stitch checks
 set ::scan_chain_list $root/constraints/llr_tile.scan_chains.tsv
+set ::port_scan_chain_list $root/constraints/llr_port.scan_chains.tsv
 
 # routing layers
 set port_signal_layers M2-M6

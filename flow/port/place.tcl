@@ -69,6 +69,7 @@ place_pins -hor_layers {M4 M6} -ver_layers {M3 M5} -min_distance 2 -min_distance
 global_placement -timing_driven -routability_driven -density 0.68
 
 # Scan inputs and outputs are unconnected until the chains are stitched.
+set stitch_chain_list $::port_scan_chain_list
 source $root/flow/scan_stitch.tcl
 check_constraints
 estimate_parasitics -placement
