@@ -8,7 +8,7 @@ export PORT_NETLIST PORT_SDC TILE_NETLIST TILE_SDC
 
 PORT_PLACE_TARGET := port-place
 PORT_CORNERS := ss ff tt
-PORT_ABSTRACT := $(LAYOUT)/port/llr_port.lef $(foreach corner,$(PORT_CORNERS),$(LAYOUT)/port/llr_port_$(corner).lib $(LAYOUT)/port/llr_port_$(corner).power)
+PORT_ABSTRACT := $(LAYOUT)/port/llr_port.lef $(foreach corner,$(PORT_CORNERS),$(LAYOUT)/port/llr_port_$(corner).lib $(LAYOUT)/port/llr_port_$(corner).power $(LAYOUT)/port/llr_port_$(corner).clock_means)
 
 # place and route: $(call pnr,SCRIPT,LOG)
 pnr = laypnr -exit $(1) > $(2) 2>&1 || { tail -n 30 $(2); false; }
@@ -169,7 +169,7 @@ $(TILE_STAGE_DIR)/cts.args: FORCE
 	@echo '$(TILE_CTS_ARGS)' | cmp -s - $@ || echo '$(TILE_CTS_ARGS)' > $@
 
 $(TILE_STAGE_DIR)/cts.inputs.sha256: $(TILE_STAGE_DIR)/cts.args FORCE $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib
-	$(call stamp,flow/settings.tcl flow/tile/cts.tcl $(TILE_SDC) $(TILE_STAGE_DIR)/cts.args $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib)
+	$(call stamp,flow/settings.tcl flow/tile/cts.tcl $(TILE_SDC) $(TILE_STAGE_DIR)/cts.args $(TILE_PORT_VIEWS)/llr_port.lef $(TILE_PORT_VIEWS)/llr_port_ss.lib $(TILE_PORT_VIEWS)/llr_port_ff.lib $(TILE_PORT_VIEWS)/llr_port_ss.clock_means $(TILE_PORT_VIEWS)/llr_port_ff.clock_means)
 
 $(TILE_STAGE_DIR)/cts.odb $(TILE_STAGE_DIR)/cts.def &: $(TILE_STAGE_DIR)/cts.inputs.sha256 $(TILE_STAGE_DIR)/place.odb
 	$(call pnr,flow/tile/cts.tcl,$(@D)/cts.log)
