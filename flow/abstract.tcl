@@ -35,6 +35,14 @@ if {$routed} {
 }
 write_timing_model -library_name llr_port_$corner $out/llr_port_$corner.lib
 
+# The mean arrival at the registers from each clock pin, for the tile's
+# own registers on the partition's clocks.
+set means [open $out/llr_port_$corner.clock_means w]
+foreach clock {core_clk pcs_clk} {
+  puts $means "$clock [mean_clock_arrival $clock]"
+}
+close $means
+
 # Activity propagated through the CRC trees reaches several transitions a
 # cycle, far above any workload, so every net is taken at 10% until the
 # workload's activity is read.

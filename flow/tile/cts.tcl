@@ -591,6 +591,278 @@ puts [format "ungated branch: %d stages ahead, registers %.1f ps from the partit
 detailed_placement
 estimate_parasitics -placement
 
+# registers hung at a chosen latency
+# The port budgets count from the mean arrival at the tile's own registers,
+# and flat timing counts from that of every register, the partitions' too.
+# Where a few registers take a port's budget, they hang on a buffer of their
+# own, fed from the source net and through the cells that bring their mean
+# nearest the given target at both corners.
+proc mid_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+  if {![regexp {\([a-z_0-9]+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "no rising arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc group_errors {pins targets} {
+  set errors [dict create]
+  dict for {corner target} $targets {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [mid_arrival $pin $corner]}]
+    }
+    dict set errors $corner [expr {$sum / [llength $pins] - $target}]
+  }
+  return $errors
+}
+proc worst_error {errors} {
+  set worst 0.0
+  foreach error [dict values $errors] {
+    if {abs($error) > abs($worst)} {
+      set worst $error
+    }
+  }
+  return $worst
+}
+proc pick_source {far pins sources targets} {
+  global block
+  set best ""
+  foreach source $sources {
+    [[$block findInst $far] findITerm A] disconnect
+    [[$block findInst $far] findITerm A] connect $source
+    estimate_parasitics -placement
+    set error [worst_error [group_errors $pins $targets]]
+    if {$best eq "" || abs($error) < abs([lindex $best 1])} {
+      set best [list $source $error]
+    }
+  }
+  [[$block findInst $far] findITerm A] disconnect
+  [[$block findInst $far] findITerm A] connect [lindex $best 0]
+  estimate_parasitics -placement
+  return [lindex $best 0]
+}
+proc hang_registers {name registers points sources targets} {
+  global block site_width row_height
+  set pins {}
+  foreach register $registers {
+    [$register findITerm CLK] disconnect
+    lappend pins "[$register getName]/CLK"
+  }
+
+  # A repeater stands at each point of the way and at most 50 um apart
+  # between them, so that no long wire sets the delay, which unlike the
+  # cells' delay is the same at every corner. The last one drives the group.
+  set stops [list [lindex $points 0]]
+  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
+    lassign $from x0 y0
+    lassign $to x1 y1
+    set pieces [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / 50.0)))}]
+    for {set k 1} {$k <= $pieces} {incr k} {
+      lappend stops [list [expr {$x0 + ($x1 - $x0) * $k / $pieces}] [expr {$y0 + ($y1 - $y0) * $k / $pieces}]]
+    }
+  }
+  set repeaters {}
+  set index 0
+  foreach stop $stops {
+    lassign $stop x y
+    set repeater ${name}_repeater_$index
+    place_inst -name $repeater -cell BUFx12f_ASAP7_75t_SL -location [list [snap $x $site_width] [snap $y $row_height]] -status PLACED
+    if {$index > 0} {
+      set net [new_net clock_${name}_$index]
+      [[$block findInst [lindex $repeaters end]] findITerm Y] connect $net
+      [[$block findInst $repeater] findITerm A] connect $net
+    }
+    lappend repeaters $repeater
+    incr index
+  }
+  set far [lindex $repeaters 0]
+  set near [lindex $repeaters end]
+  set group_net [new_net clock_$name]
+  [[$block findInst $near] findITerm Y] connect $group_net
+  foreach register $registers {
+    [$register findITerm CLK] connect $group_net
+  }
+  set far_cells {}
+  set near_cells {}
+  foreach vt {SL L R} {
+    lappend far_cells BUFx6f_ASAP7_75t_$vt BUFx12f_ASAP7_75t_$vt
+    lappend near_cells BUFx4f_ASAP7_75t_$vt BUFx8_ASAP7_75t_$vt
+  }
+
+  # the source, with middle sizes
+  set source [pick_source $far $pins $sources $targets]
+
+  # Where even the latest source leaves the group early at every corner,
+  # delay stages go in ahead of the last repeater.
+  lassign [lindex $stops end] x y
+  set stages 0
+  while {$stages < 8} {
+    set errors [group_errors $pins $targets]
+    if {[tcl::mathfunc::max {*}[dict values $errors]] > -10.0} { break }
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -load_pins [get_pins $near/A] \
+      -location [list [snap $x $site_width] [snap [expr {$y - ($stages + 1) * $row_height}] $row_height]] \
+      -buffer_name ${name}_delay_$stages -net_name clock_${name}_delay_$stages
+    estimate_parasitics -placement
+    incr stages
+  }
+
+  # the repeaters' cell and the last one's, then the source again with them
+  set best ""
+  foreach far_cell $far_cells {
+    foreach near_cell $near_cells {
+      foreach repeater [lrange $repeaters 0 end-1] {
+        replace_cell $repeater $far_cell
+      }
+      replace_cell $near $near_cell
+      estimate_parasitics -placement
+      set error [worst_error [group_errors $pins $targets]]
+      if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+        set best [list $far_cell $near_cell $error]
+      }
+    }
+  }
+  lassign $best far_cell near_cell
+  foreach repeater [lrange $repeaters 0 end-1] {
+    replace_cell $repeater $far_cell
+  }
+  replace_cell $near $near_cell
+  set source [pick_source $far $pins $sources $targets]
+  set text {}
+  dict for {corner error} [group_errors $pins $targets] {
+    lappend text [format "%s %+.1f ps from %.1f" $corner $error [dict get $targets $corner]]
+  }
+  puts [format "%s: %d registers from %s through %d of %s, %d stages and %s: %s" $name [llength $registers] [$source getName] \
+    [expr {[llength $repeaters] - 1}] $far_cell $stages $near_cell [join $text ", "]]
+}
+
+proc insts_matching {pattern} {
+  global block
+  set found {}
+  foreach inst [$block getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {![llength $found]} {
+    error "no instance matches $pattern"
+  }
+  return $found
+}
+
+# Tree buffers left with no load by the moves above are taken out.
+proc remove_unloaded_buffers {} {
+  global block
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} { continue }
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} { continue }
+      if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $output
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}
+
+# crossbar capture registers
+# The free returns are captured in the tile, so their registers stand at the
+# top of the channel beside their pins and are clocked with the register
+# that the constraints take as the mean arrival, where their budget starts. On the ungated tree
+# they came 25 ps early at SS and 35 ps late at FF, and cost hold buffers on
+# paths that then held the least setup slack of the tile. The first
+# repeater stands beside the ungated branch's root, so that the wire up the
+# channel loads the repeaters and not the branch.
+set core_reference [get_full_name [lindex [at_mean_arrival core_clk] end]]
+set core_targets [dict create]
+foreach corner {ss ff} {
+  dict set core_targets $corner [mid_arrival $core_reference $corner]
+  puts [format "crossbar budget reference %s at %s: %.1f ps, mean %.1f ps" $core_reference $corner \
+    [dict get $core_targets $corner] [mean_clock_arrival core_clk $corner]]
+}
+set ungated_sources [list $ungated_net]
+set stage [[[$block findInst trunk_ungated] findITerm A] getNet]
+while {1} {
+  lappend ungated_sources $stage
+  if {$stage eq $split_net} { break }
+  set driver [$stage getFirstOutput]
+  set stage [[[$driver getInst] findITerm A] getNet]
+}
+for {set port 0} {$port < 4} {incr port} {
+  set registers [insts_matching "u_free$port.return_*"]
+  set pin_x 0.0
+  set pin_count 0
+  foreach bterm [$block getBTerms] {
+    if {[string match "xbar${port}_rx_free_*" [$bterm getName]]} {
+      set box [$bterm getBBox]
+      set pin_x [expr {$pin_x + [um [expr {([$box xMin] + [$box xMax]) / 2}]]}]
+      incr pin_count
+    }
+  }
+  set pin_x [expr {$pin_x / $pin_count}]
+  set partition_box [[lindex $partitions $port] getBBox]
+  set x [expr {max($pin_x, [um [$partition_box xMax]] + 1.0)}]
+  set y [expr {[um [$partition_box yMax]] - 6 * $row_height}]
+  foreach register $registers {
+    $register setLocation [dbu [snap $x $site_width]] [dbu [snap $y $row_height]]
+    $register setPlacementStatus PLACED
+  }
+  set band_y [expr {[um [$partition_box yMin]] - 2 * $row_height}]
+  hang_registers free_capture_$port $registers \
+    [list [list [expr {[um $ungated_x] + 1.0}] [expr {[um $ungated_y] - ($port + 1) * $row_height}]] \
+      [list $x $band_y] [list $x [expr {$y - $row_height}]]] $ungated_sources $core_targets
+}
+
+# PCS reset synchronizers
+# The tile's only registers on each pcs_clk are its reset synchronizer, so
+# at the tile they alone set the mean arrival for the scan port that feeds
+# them, while flat timing takes the partition's registers. They are clocked
+# at the partition's mean: its pin arrival and the mean arrival from the pin
+# that the partition's own session wrote beside its timing view.
+set partition_means [dict create]
+foreach corner {ss ff} {
+  set file [open $views/llr_port_$corner.clock_means]
+  foreach line [split [string trim [read $file]] \n] {
+    lassign $line clock mean
+    dict set partition_means $corner $clock $mean
+  }
+  close $file
+  if {![dict exists $partition_means $corner pcs_clk]} {
+    error "$views/llr_port_$corner.clock_means gives no pcs_clk mean"
+  }
+}
+for {set port 0} {$port < 4} {incr port} {
+  set partition [lindex $partitions $port]
+  set clock_pin "[$partition getName]/pcs_clk"
+  set pcs_targets [dict create]
+  foreach corner {ss ff} {
+    dict set pcs_targets $corner [expr {[mid_arrival $clock_pin $corner] + [dict get $partition_means $corner pcs_clk]}]
+  }
+  set registers [insts_matching "u_pcs${port}_reset_sync.*"]
+  set sources {}
+  set net [[$partition findITerm pcs_clk] getNet]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    lappend sources $net
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { break }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  lassign [[lindex $registers 0] getLocation] x y
+  lassign [[$partition findITerm pcs_clk] getAvgXY] - feed_x feed_y
+  hang_registers pcs_sync_$port $registers \
+    [list [list [um $feed_x] [expr {[um $feed_y] - 2 * $row_height}]] [list [um $x] [expr {[um $y] - $row_height}]]] \
+    $sources $pcs_targets
+}
+puts "hung registers: [remove_unloaded_buffers] tree buffers left with no load removed"
+detailed_placement
+estimate_parasitics -placement
+
 # clock arrivals by branch, late, at each corner
 proc report_clock_branches {} {
   global gates store_gate store_registers macro_pins partitions ungated_net
