@@ -83,7 +83,11 @@ if {[llength $scan_enable]} {
 }
 
 # Each chain stays in one clock domain, and its ports are timed against that
-# clock, which the chain list gives and the stitch checks.
+# clock, which the chain list gives and the stitch checks. The tile's own
+# chain ports stand on its west edge, up to 300 um from a partition's, so
+# each budget is the tile's 30% plus 350 ps for that buffered wire and the
+# offset between branch means.
+set scan_tile_wire 350.0
 set chain_clock [dict create]
 set chain_list [open constraints/llr_port.scan_chains.tsv]
 while {[gets $chain_list line] >= 0} {
@@ -104,11 +108,12 @@ foreach port [get_ports -quiet {scan_in* scan_out*}] {
     set clock [dict get $chain_clock $name]
     set period [get_property [get_clocks $clock] period]
     set outside [at_mean_arrival $clock]
+    set scan_budget [expr {0.3 * $period + $scan_tile_wire}]
     if {[string match scan_in* $name]} {
-        set_input_delay {*}$outside -max [expr {0.3 * $period}] $port
+        set_input_delay {*}$outside -max $scan_budget $port
         set_input_delay {*}$outside -min 0.0 $port
     } else {
-        set_output_delay {*}$outside -max [expr {0.3 * $period}] $port
+        set_output_delay {*}$outside -max $scan_budget $port
         set_output_delay {*}$outside -min 0.0 $port
     }
 }
