@@ -221,3 +221,21 @@ tile-enable-report: $(TILE_STAGE_DIR)/final.def
 	  sed -n '/^clock gating checks/,/^\(PASS\|FAIL\)/p' $(TILE_STAGE_DIR)/enable_$$corner.log; \
 	  grep -q '^\(PASS\|FAIL\)' $(TILE_STAGE_DIR)/enable_$$corner.log || { tail -n 5 $(TILE_STAGE_DIR)/enable_$$corner.log; status=1; }; \
 	done; exit $$status
+
+# the router's checker in windows along every partition edge of the routed tile
+# OpenROAD runs it on the DEF: laypnr's check_drc counts a line end whose
+# keep-out meets a block only as DRT-9906 ("by the stricter reading"), where
+# the sign-off check marks it.
+TILE_EDGE_DRC_DEF ?= $(TILE_STAGE_DIR)/final.def
+TILE_EDGE_DRC_LEF ?= $(TILE_PORT_VIEWS)/llr_port.lef
+TILE_EDGE_DRC_REPORT ?= $(dir $(TILE_EDGE_DRC_DEF))edge_drc.rpt
+
+.PHONY: tile-edge-drc
+
+tile-edge-drc: $(TILE_EDGE_DRC_DEF)
+	rm -f $(TILE_EDGE_DRC_REPORT)
+	status=0; EDGE_DRC_DEF=$(TILE_EDGE_DRC_DEF) EDGE_DRC_LEF=$(TILE_EDGE_DRC_LEF) EDGE_DRC_REPORT=$(TILE_EDGE_DRC_REPORT) \
+	  openroad -no_splash -threads 4 -exit flow/tile/edge_drc.tcl > $(TILE_EDGE_DRC_REPORT:.rpt=.log) 2>&1 || status=1; \
+	grep -q '^\(PASS\|FAIL\)' $(TILE_EDGE_DRC_REPORT) 2>/dev/null && sed -n '/^markers against/,/^other markers/p;/^\(not \|PASS\|FAIL\)/p' $(TILE_EDGE_DRC_REPORT) \
+	  || { tail -n 5 $(TILE_EDGE_DRC_REPORT:.rpt=.log); status=1; }; \
+	exit $$status
