@@ -59,12 +59,18 @@ close $power
 # lies within the edge band, overlaps exactly one pin and touches no other
 # obstruction on its layer is moved into that pin's port; a stub that runs
 # on into the partition stays an obstruction.
-# The abstract has no cut layers, so the partition's own vias on and beside
-# its pins are hidden from the tile's router. Each signal pin's shapes are
-# therefore also drawn as obstructions on the metal layers just below and
-# above it (within M1 to M6, the partition's layers), which leaves the tile's
-# router no room for a via on a pin: it reaches each pin on the pin's own
-# layer from outside the outline.
+# The abstract writer leaves out the cut layers, so the partition's own cuts
+# in the edge band are added as obstructions on V2 to V5, the cut layers that
+# the tile's router uses. Its vias then keep their spacing to the partition's
+# cuts in the band. A pin is opened to vias except near a cut that joins it to
+# the layer below or above, or that stands within 0.034 um of it (the cut
+# spacing of V3 to V5, and more than that of V2): there the pin's part within
+# 0.034 um of that cut is also closed on the cut's other metal layer, so that
+# no tile via lands on the pin beside the cut, whether or not the router
+# keeps its spacing to a cut obstruction at a pin. The metal layers beside a
+# pin carry no other cover, as the band already holds the partition's true
+# metal there, and the end-of-line keep-out of a tile wire just outside the
+# outline would meet a cover's corner where the partition has no metal.
 proc rects_overlap {a b} {
   lassign $a ax0 ay0 ax1 ay1
   lassign $b bx0 by0 bx1 by1
@@ -77,7 +83,7 @@ proc rects_touch {a b} {
   expr {$ax0 <= $bx1 && $bx0 <= $ax1 && $ay0 <= $by1 && $by0 <= $ay1}
 }
 
-proc join_pin_stubs {abstract width height} {
+proc join_pin_stubs {abstract width height cuts} {
   set band 1.0
   set lines [split $abstract \n]
   set pin ""
@@ -170,6 +176,17 @@ proc join_pin_stubs {abstract width height} {
     dict set insert [dict get $port_end $name] $text
   }
   set layers {M1 M2 M3 M4 M5 M6}
+  set spacing 0.034
+  set cuts_on {}
+  foreach cut $cuts {
+    lassign $cut layer rect
+    lassign $rect x0 y0 x1 y1
+    for {set i [expr {int(floor($x0))}]} {$i <= int(floor($x1))} {incr i} {
+      for {set j [expr {int(floor($y0))}]} {$j <= int(floor($y1))} {incr j} {
+        dict lappend cuts_on $layer,$i,$j $rect
+      }
+    }
+  }
   set covers {}
   set pin_shapes $pin_rects
   dict for {name stubs} $moved {
@@ -179,11 +196,32 @@ proc join_pin_stubs {abstract width height} {
     lassign $entry name layer rect
     set index [lsearch -exact $layers $layer]
     if {$index < 0} { error "abstract: pin $name on layer $layer, outside M1 to M6" }
+    lassign $rect px0 py0 px1 py1
     foreach next [list [expr {$index - 1}] [expr {$index + 1}]] {
-      if {$next >= 0 && $next < [llength $layers]} {
-        lappend covers "    LAYER [lindex $layers $next] ;" "     RECT  $rect ;"
+      if {$next < 0 || $next >= [llength $layers]} { continue }
+      set cut_layer V[expr {min($index, $next) + 1}]
+      set near {}
+      for {set i [expr {int(floor($px0 - $spacing))}]} {$i <= int(floor($px1 + $spacing))} {incr i} {
+        for {set j [expr {int(floor($py0 - $spacing))}]} {$j <= int(floor($py1 + $spacing))} {incr j} {
+          if {[dict exists $cuts_on $cut_layer,$i,$j]} { lappend near {*}[dict get $cuts_on $cut_layer,$i,$j] }
+        }
+      }
+      foreach cut [lsort -unique $near] {
+        lassign $cut cx0 cy0 cx1 cy1
+        set x0 [expr {max($px0, $cx0 - $spacing)}]
+        set y0 [expr {max($py0, $cy0 - $spacing)}]
+        set x1 [expr {min($px1, $cx1 + $spacing)}]
+        set y1 [expr {min($py1, $cy1 + $spacing)}]
+        if {$x0 < $x1 && $y0 < $y1} {
+          lappend covers "    LAYER [lindex $layers $next] ;" [format "     RECT  %.3f %.3f %.3f %.3f ;" $x0 $y0 $x1 $y1]
+        }
       }
     }
+  }
+  set cut_lines {}
+  foreach cut [lsort -unique $cuts] {
+    lassign $cut layer rect
+    lappend cut_lines "    LAYER $layer ;" [format "     RECT  %.3f %.3f %.3f %.3f ;" {*}$rect]
   }
   set obs_line [lsearch -exact $lines "  OBS"]
   if {$obs_line < 0} { error "abstract: no OBS section" }
@@ -191,11 +229,66 @@ proc join_pin_stubs {abstract width height} {
   for {set i 0} {$i < [llength $lines]} {incr i} {
     if {[dict exists $insert $i]} { lappend out {*}[dict get $insert $i] }
     if {![dict exists $drop $i]} { lappend out [lindex $lines $i] }
-    if {$i == $obs_line} { lappend out {*}$covers }
+    if {$i == $obs_line} { lappend out {*}$covers {*}$cut_lines }
   }
   puts "abstract: [dict size $drop] pin stubs moved into [dict size $moved] pins, $kept left as obstructions,\
-    [expr {[llength $covers] / 2}] pin covers on the layers beside the pins"
+    [expr {[llength $covers] / 2}] pin covers beside cuts, [expr {[llength $cut_lines] / 2}] cuts in the edge band"
   return [join $out \n]
+}
+
+# cuts of the partition's wires and supply grid that reach into the band, in um
+proc band_cuts {band} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set edge [dbu $band]
+  set reach [expr {$edge + [dbu 2.0]}]
+  set shape [odb::dbShape]
+  set shapes [odb::dbWireShapeItr]
+  set cuts {}
+  foreach net [$block getNets] {
+    set vias {}
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      $shapes begin $wire
+      while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} { set via [$shape getVia] }
+          lappend vias [list $via {*}[$shape getViaXY]]
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} { set via [$box getBlockVia] }
+          lappend vias [list $via {*}[$box getViaXY]]
+        }
+      }
+    }
+    foreach entry $vias {
+      lassign $entry via x y
+      if {$x > [$die xMin] + $reach && $y > [$die yMin] + $reach && $x < [$die xMax] - $reach && $y < [$die yMax] - $reach} {
+        continue
+      }
+      foreach box [$via getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        if {$layer ni {V2 V3 V4 V5}} { continue }
+        set x0 [expr {$x + [$box xMin]}]
+        set y0 [expr {$y + [$box yMin]}]
+        set x1 [expr {$x + [$box xMax]}]
+        set y1 [expr {$y + [$box yMax]}]
+        if {$x0 < [$die xMin] + $edge || $y0 < [$die yMin] + $edge || $x1 > [$die xMax] - $edge || $y1 > [$die yMax] - $edge} {
+          lappend cuts [list $layer [list [um $x0] [um $y0] [um $x1] [um $y1]]]
+        }
+      }
+    }
+  }
+  if {[llength $cuts] == 0} {
+    error "abstract: no cut found within $band um of the outline"
+  }
+  return $cuts
 }
 
 # The abstract keeps the true shapes within 1 um of the outline, where the
@@ -216,7 +309,7 @@ if {$corner eq "ss"} {
   if {[regsub {  OBS\n} $abstract $closing abstract] != 1} {
     error "no obstructions found in $out/llr_port.lef"
   }
-  set abstract [join_pin_stubs $abstract [um [$die xMax]] [um [$die yMax]]]
+  set abstract [join_pin_stubs $abstract [um [$die xMax]] [um [$die yMax]] [band_cuts 1.0]]
   set file [open $out/llr_port.lef w]
   puts -nonewline $file $abstract
   close $file
