@@ -28,6 +28,21 @@ set_wire_rc -clock -layer M5
 # Each switching port gets a buffer of its own, so that the tile sees one
 # known driver and load behind every pin.
 buffer_ports
+# The repairs below may take a port buffer out again (run port 9 lost the
+# one on cfg_store_rows[5]), so each one is kept from removal and resizing.
+set block [ord::get_db_block]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} { continue }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match "BUF*" [[$inst getMaster] getName]]} { lappend port_buffers [$inst getName] }
+  }
+}
+if {[llength $port_buffers] == 0} { error "no port buffer found after buffer_ports" }
+set_dont_touch [get_cells $port_buffers]
+puts "cts: [llength $port_buffers] port buffers kept"
 detailed_placement
 
 estimate_parasitics -placement
