@@ -40,6 +40,7 @@ help:
 	@echo "signoff-ci                  sign-off checks that CI runs"
 	@echo "signoff                     every level to GDS, then full sign-off"
 	@echo "model                       protocol models"
+	@echo "bench-status                status counters across bit 26 in the simulator"
 	@echo "own-checks                  flat timing, clocks, SLVT share, outline and reset simulation"
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
@@ -117,6 +118,19 @@ signoff-early-tile: synth-tile
 
 check:
 	bash scripts/check.sh
+
+# The status counters carried across bit 26, which no run of the tile
+# testbench reaches. Their testbench presets the counters by a force, which
+# sign-off's bench may not do, so it runs here in the simulator.
+STATUS_BENCH := $(BUILD)/status_bench
+
+.PHONY: bench-status
+bench-status:
+	mkdir -p $(STATUS_BENCH)
+	printf '%s\n' rtl/llr_port_status.sv tb/llr_port_status_tb.sv > $(STATUS_BENCH)/files.f
+	$(call simulate,$(STATUS_BENCH)/files.f,llr_port_status_tb,1,$(STATUS_BENCH)/sim.log)
+	grep -E 'CHECK FAILED|^BENCH' $(STATUS_BENCH)/sim.log
+	tail -n 1 $(STATUS_BENCH)/sim.log | grep -qx 'BENCH PASS'
 
 signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
 

@@ -257,4 +257,5 @@ record run of tile 9".
 Synthesis runs are recorded in "Trial synthesis and table depth".
 
 Bench and gate-level simulation faults are recorded in "Transmit stall in the error run" and
-"Far-end CRC error in gate-level model cases", and the first mutant runs in "First mutant runs".
+"Far-end CRC error in gate-level model cases", the first mutant runs in "First mutant runs", and
+the reset series and timer cases in "Reset pulse series, timer changes and four survivors".

@@ -26,6 +26,9 @@ step() {
 # design, bench, mutants and coverage of both levels side by side
 step function make -j 2 signoff-bench-port signoff-bench-tile
 
+# status counters across bit 26
+step status-counters make bench-status
+
 # partition flow through global placement, then equivalence and constraints
 step synth-port make synth-port
 step place-port make place-partition

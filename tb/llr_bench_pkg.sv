@@ -90,6 +90,12 @@ package llr_bench;
   int tx_init_words[4];
   real tx_init_ns[4][$];
 
+  // FC and NAK words and the first word of each replayed packet, as they
+  // leave the tile, for the timer cases
+  real tx_fc_ns[4][$];
+  real tx_nak_ns[4][$];
+  real tx_replay_ns[4][$];
+
   // time from the last data word into the tile to each stand-alone ACK out
   real ack_after_rx_ns[4][$];
 

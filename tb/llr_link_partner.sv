@@ -193,6 +193,10 @@ module llr_link_partner #(
       end
       if (tx_kind == TYPE_FC) begin
         tx_fc_words[PORT]++;
+        tx_fc_ns[PORT].push_back(now);
+      end
+      if (tx_kind == TYPE_NAK) begin
+        tx_nak_ns[PORT].push_back(now);
       end
       if (tx_kind == TYPE_INIT) begin
         tx_init_words[PORT]++;
@@ -219,6 +223,9 @@ module llr_link_partner #(
           tx_highest_seq = tx_cur_seq;
         end
         tx_packets_seen++;
+        if (!tx_cur_new) begin
+          tx_replay_ns[PORT].push_back(now);
+        end
         if (case_state == CASE_RECORDING) begin
           if (tx_cur_new) begin
             judge_replay_case();

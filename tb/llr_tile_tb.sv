@@ -340,6 +340,14 @@ module llr_tile_tb;
     end
   end
 
+  // last two rising core_clk edges
+  real core_rise_ns;
+  real core_rise_period_ns;
+  always @(posedge core_clk) begin
+    core_rise_period_ns = $realtime - core_rise_ns;
+    core_rise_ns = $realtime;
+  end
+
   // register port must stay quiet while either side is in reset
   int cfg_reset_cycles;
   int core_reset_cfg_cycles;
@@ -397,6 +405,7 @@ module llr_tile_tb;
   endfunction
 
   int reg_accesses;
+  real reg_ack_ns;
 
   // Starts at a falling cfg_clk edge, unless the caller is already on one.
   task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data,
@@ -414,6 +423,7 @@ module llr_tile_tb;
       @(negedge cfg_clk);
       waited++;
     end while (!reg_ack && waited < 1000);
+    reg_ack_ns = $realtime;
     if (!reg_ack) begin
       fail($sformatf("register access to 0x%04h never acknowledged", address));
       reg_req = 1'b0;
@@ -1044,6 +1054,324 @@ module llr_tile_tb;
     drain_and_check(4'hF, 4000.0);
   endtask
 
+  // reset pulse series
+
+  // reset pins by number: 0 to 3 pcsN_rst_n, then core_rst_n and cfg_rst_n
+  localparam int PIN_CORE = 4;
+  localparam int PIN_CFG = 5;
+
+  // A wait on an edge of pcs_clk[p] with a variable p is evaluated in every
+  // time step of every run of the sign-off build, which made the whole bench
+  // about half as slow again, so the index here is a constant.
+  task automatic pcs_falling_edge(int p);
+    case (p)
+      0: @(negedge pcs_clk[0]);
+      1: @(negedge pcs_clk[1]);
+      2: @(negedge pcs_clk[2]);
+      default: @(negedge pcs_clk[3]);
+    endcase
+  endtask
+
+  task automatic reset_pin_edge(int pin);
+    if (pin == PIN_CORE) begin
+      @(negedge core_clk);
+    end else if (pin == PIN_CFG) begin
+      @(negedge cfg_clk);
+    end else begin
+      pcs_falling_edge(pin);
+    end
+  endtask
+
+  task automatic drive_reset_pin(int pin, logic level);
+    if (pin == PIN_CORE) begin
+      core_rst_n = level;
+    end else if (pin == PIN_CFG) begin
+      cfg_rst_n = level;
+    end else begin
+      pcs_rst_n[pin] = level;
+    end
+  endtask
+
+  // Pulse k is low for lows[k] cycles of the pin's own clock, and gaps[k]
+  // cycles high follow it before the next pulse. Returns at the last release.
+  task automatic reset_series(int pin, int lows[$], int gaps[$]);
+    reset_pin_edge(pin);
+    foreach (lows[k]) begin
+      drive_reset_pin(pin, 1'b0);
+      repeat (lows[k]) reset_pin_edge(pin);
+      drive_reset_pin(pin, 1'b1);
+      if (k + 1 < lows.size()) begin
+        repeat (gaps[k]) reset_pin_edge(pin);
+      end
+    end
+  endtask
+
+  function automatic string series_text(int lows[$], int gaps[$]);
+    string text = $sformatf("%0d low", lows[0]);
+    for (int k = 1; k < lows.size(); k++) begin
+      text = {text, $sformatf(", %0d high, %0d low", gaps[k - 1], lows[k])};
+    end
+    return text;
+  endfunction
+
+  // The same series at every pin: one pulse alone, high times of 5, 3, 2
+  // and 1 cycles after a long pulse and after a short one, and two longer
+  // series that mix them.
+  int series_lows[9][$];
+  int series_gaps[9][$];
+
+  task automatic make_series();
+    series_lows[0] = '{20};
+    series_gaps[0] = {};
+    series_lows[1] = '{20, 4};
+    series_gaps[1] = '{5};
+    series_lows[2] = '{20, 4};
+    series_gaps[2] = '{3};
+    series_lows[3] = '{20, 4};
+    series_gaps[3] = '{2};
+    series_lows[4] = '{20, 4};
+    series_gaps[4] = '{1};
+    series_lows[5] = '{4, 4};
+    series_gaps[5] = '{1};
+    series_lows[6] = '{4, 4};
+    series_gaps[6] = '{2};
+    series_lows[7] = '{20, 4, 6, 4};
+    series_gaps[7] = '{1, 3, 2};
+    series_lows[8] = '{4, 5, 4, 4, 4};
+    series_gaps[8] = '{3, 1, 1, 5};
+  endtask
+
+  // A fifo hand-over left hanging keeps its gate forced on through every
+  // later core reset. A pcs reset at every port clears it, so that each
+  // series is judged on its own.
+  task automatic clear_hung_handover();
+    pcs_series(0, 1'b0);
+    #200.0;
+  endtask
+
+  // With the enable bits cleared by the reset, every gate must be closed
+  // 100 ns after the last release, as after the single pulse, and that needs
+  // every fifo through its reset hand-over.
+  task automatic core_series_quiet();
+    logic [31:0] rdata;
+    bit error;
+    real released;
+    for (int s = 0; s < 9; s++) begin
+      #(37.0 + 0.29 * s);
+      reset_series(PIN_CORE, series_lows[s], series_gaps[s]);
+      released = $realtime;
+      reg_access(1'b0, ID, '0, rdata, error);
+      if (error || rdata != 32'h4C4C5231) begin
+        fail($sformatf("core reset series %s: ID 0x%08h, reg_error %0d", series_text(series_lows[s], series_gaps[s]),
+                       rdata, error));
+      end
+      #(released + 100.0 - $realtime);
+      register_read(GATE_STATUS, rdata);
+      if (rdata[4:0] != 5'h0) begin
+        fail($sformatf("core reset series %s: GATE_STATUS 0x%05h 100 ns after the last release",
+                       series_text(series_lows[s], series_gaps[s]), rdata));
+        clear_hung_handover();
+      end
+    end
+  endtask
+
+  // the same in traffic
+  task automatic core_series_traffic(int s);
+    logic [31:0] rdata;
+    bit error;
+    real released;
+
+    wait_switch_core_empty(5000.0);
+    for (int p = 0; p < 4; p++) begin
+      enable_port(p, 1'b1);
+    end
+    wait_all_active(4000.0);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+    end
+    #1000.0;
+    reset_series(PIN_CORE, series_lows[s], series_gaps[s]);
+    released = $realtime;
+    reg_access(1'b0, ID, '0, rdata, error);
+    if (error || rdata != 32'h4C4C5231) begin
+      fail($sformatf("core reset series %s in traffic: ID 0x%08h, reg_error %0d",
+                     series_text(series_lows[s], series_gaps[s]), rdata, error));
+    end
+    #(released + 100.0 - $realtime);
+    register_read(GATE_STATUS, rdata);
+    if (rdata[4:0] != 5'h0) begin
+      fail($sformatf("core reset series %s in traffic: GATE_STATUS 0x%05h 100 ns after the last release",
+                     series_text(series_lows[s], series_gaps[s]), rdata));
+      clear_hung_handover();
+    end
+    check_reset_values();
+  endtask
+
+  task automatic test_core_series();
+    make_series();
+    for (int p = 0; p < 4; p++) begin
+      stop_traffic(p);
+    end
+    #500.0;
+    core_series_quiet();
+    core_series_traffic(7);
+    wait_switch_core_empty(5000.0);
+    for (int p = 0; p < 4; p++) begin
+      enable_port(p, 1'b1);
+    end
+    wait_all_active(4000.0);
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+    end
+    #1500.0;
+    drain_and_check(4'hF, 4000.0);
+  endtask
+
+  // pcs reset series at all four pins at once, each on its own clock
+  task automatic pcs_series(int s, bit watch);
+    fork
+      begin
+        reset_series(0, series_lows[s], series_gaps[s]);
+        watch_first[0] = watch;
+      end
+      begin
+        reset_series(1, series_lows[s], series_gaps[s]);
+        watch_first[1] = watch;
+      end
+      begin
+        reset_series(2, series_lows[s], series_gaps[s]);
+        watch_first[2] = watch;
+      end
+      begin
+        reset_series(3, series_lows[s], series_gaps[s]);
+        watch_first[3] = watch;
+      end
+    join
+  endtask
+
+  // Each port must come back as after one pcs reset, with an INIT as its
+  // first word and a clean cut on the line, so the far end counts no crc
+  // error.
+  task automatic pcs_series_traffic(int s);
+    bit error;
+    real took;
+    int crc_errors[4];
+    for (int p = 0; p < 4; p++) begin
+      crc_errors[p] = partner[p].crc_errors;
+    end
+    pcs_series(s, 1'b1);
+    for (int p = 0; p < 4; p++) begin
+      probe_read(port_status(p, LINK), error);
+    end
+    for (int p = 0; p < 4; p++) begin
+      wait_active(p, 3000.0, took);
+      if (watch_first[p] || tx_first_kind[p] != TYPE_INIT) begin
+        fail($sformatf("port %0d pcs reset series %s in traffic: first word of type %0d, not an INIT", p,
+                       series_text(series_lows[s], series_gaps[s]), tx_first_kind[p]));
+      end
+      if (partner[p].crc_errors != crc_errors[p]) begin
+        fail($sformatf("port %0d pcs reset series %s in traffic: far end counted %0d crc errors", p,
+                       series_text(series_lows[s], series_gaps[s]), partner[p].crc_errors - crc_errors[p]));
+      end
+    end
+    #800.0;
+  endtask
+
+  // every port gated off, and every gate closed again 100 ns after the last release
+  task automatic pcs_series_quiet(int s);
+    logic [31:0] rdata;
+    #(23.0 + 0.37 * s);
+    pcs_series(s, 1'b0);
+    #100.0;
+    register_read(GATE_STATUS, rdata);
+    if (rdata[4:0] != 5'h0) begin
+      fail($sformatf("pcs reset series %s with every port gated off: GATE_STATUS 0x%05h 100 ns after the last release",
+                     series_text(series_lows[s], series_gaps[s]), rdata));
+    end
+  endtask
+
+  task automatic test_pcs_series();
+    real took;
+    make_series();
+    for (int p = 0; p < 4; p++) begin
+      start_traffic(p, 8);
+    end
+    #1000.0;
+    pcs_series_traffic(7);
+    pcs_series_traffic(8);
+
+    for (int p = 0; p < 4; p++) begin
+      stop_traffic(p);
+    end
+    #1500.0;
+    link_up = 4'h0;
+    for (int p = 0; p < 4; p++) begin
+      wait_gate(p, 1'b0, 3000.0);
+    end
+    for (int s = 0; s < 9; s++) begin
+      pcs_series_quiet(s);
+    end
+    for (int p = 0; p < 4; p++) begin
+      watch_first[p] = 1'b1;
+    end
+    link_up = 4'hF;
+    for (int p = 0; p < 4; p++) begin
+      wait_active(p, 3000.0, took);
+      if (watch_first[p] || tx_first_kind[p] != TYPE_INIT) begin
+        fail($sformatf("port %0d sent a word of type %0d first after pcs reset series while gated off", p,
+                       tx_first_kind[p]));
+      end
+      start_traffic(p, 8);
+    end
+    #1500.0;
+    drain_and_check(4'hF, 4000.0);
+  endtask
+
+  // Register port reset series, first between accesses, then cutting one.
+  // An access sampled in the first cycle after the last release completes,
+  // and configuration, links and gates keep their state.
+  task automatic test_cfg_series();
+    logic [31:0] rdata;
+    logic [31:0] timers;
+    bit error;
+    int cut[4] = '{4, 5, 7, 8};
+    make_series();
+    timers = {4'h0, 12'd65, 4'h0, 12'd257};
+    for (int p = 0; p < 4; p++) begin
+      register_write(port_ctrl(p) + 16'h0008, timers);
+    end
+    for (int k = 0; k < 13; k++) begin
+      int series = k < 9 ? k : cut[k - 9];
+      int p = k % 4;
+      @(negedge cfg_clk);
+      if (k >= 9) begin
+        reg_req = 1'b1;
+        reg_write = k % 2;
+        reg_addr = k % 3 == 0 ? port_status(p, RX_PACKETS) : port_ctrl(p) + 16'h0008;
+        reg_wdata = timers;
+        repeat (k % 4) @(negedge cfg_clk);
+      end
+      fork
+        begin
+          @(negedge cfg_clk);
+          reg_req = 1'b0;
+        end
+      join_none
+      reset_series(PIN_CFG, series_lows[series], series_gaps[series]);
+      reg_access(1'b0, ID, '0, rdata, error, 1'b1);
+      if (error || rdata != 32'h4C4C5231) begin
+        fail($sformatf("first access after register port reset series %s: ID 0x%08h, reg_error %0d",
+                       series_text(series_lows[series], series_gaps[series]), rdata, error));
+      end
+      expect_read(port_ctrl(p) + 16'h0008, 32'h0FFF_0FFF, timers);
+    end
+    for (int p = 0; p < 4; p++) begin
+      register_read(port_status(p, LINK), rdata);
+      if (rdata[1:0] != 2'd2) fail($sformatf("port %0d left ACTIVE across register port reset series", p));
+    end
+    expect_read(GATE_STATUS, 32'h0000_FF1F, 32'h0000_FF1F);
+  endtask
+
   // core reset alone in mid-traffic
 
   task automatic wait_switch_core_empty(real timeout_ns);
@@ -1181,6 +1509,7 @@ module llr_tile_tb;
       $display("port %0d: far end discarded %0d unacked packets at the resync", p, partner[p].discarded_ids.size());
     end
     drain_and_check(4'hF, 3000.0);
+    test_core_series();
   endtask
 
   // pcs reset alone, and while the port is gated off
@@ -1235,6 +1564,7 @@ module llr_tile_tb;
     start_traffic(2, 8);
     #2000.0;
     drain_and_check(4'hF, 4000.0);
+    test_pcs_series();
   endtask
 
   // register port reset alone
@@ -1264,6 +1594,7 @@ module llr_tile_tb;
       if (rdata[1:0] != 2'd2) fail($sformatf("port %0d left ACTIVE after a register port reset", k % 4));
       #200.0;
     end
+    test_cfg_series();
     #1000.0;
     for (int p = 0; p < 4; p++) begin
       if (sink_error_packets[p] != 0) fail($sformatf("port %0d marked packets bad across register port resets", p));
@@ -1384,6 +1715,7 @@ module llr_tile_tb;
     real took;
     int outcomes[2];
 
+    watchdog_ns = 90000.0;
     release_resets();
     expect_read(ID, 32'hFFFF_FFFF, 32'h4C4C5231);
     expect_read(GATE_STATUS, 32'h000F_FF1F, 32'h000F_0000);
@@ -1520,7 +1852,159 @@ module llr_tile_tb;
     end
     wait_all_active(3000.0);
     #1500.0;
+    timer_cases();
     drain_and_check(4'hF, 3000.0);
+  endtask
+
+  // timer periods changed while the count runs
+
+  localparam int TIMER_FC = 0;
+  localparam int TIMER_NAK = 1;
+  localparam int TIMER_REPLAY = 2;
+
+  int timer_value[4][3];
+
+  function automatic int timer_words(int kind, int p);
+    case (kind)
+      TIMER_FC:  return tx_fc_ns[p].size();
+      TIMER_NAK: return tx_nak_ns[p].size();
+      default:   return tx_replay_ns[p].size();
+    endcase
+  endfunction
+
+  function automatic real timer_word_ns(int kind, int p, int index);
+    case (kind)
+      TIMER_FC:  return tx_fc_ns[p][index];
+      TIMER_NAK: return tx_nak_ns[p][index];
+      default:   return tx_replay_ns[p][index];
+    endcase
+  endfunction
+
+  // time of word number index at the pcs, -1 after the timeout
+  task automatic wait_timer_word(int kind, int p, int index, real timeout_ns, output real at_ns);
+    real start = $realtime;
+    while (timer_words(kind, p) <= index && $realtime - start < timeout_ns) #1.0;
+    at_ns = timer_words(kind, p) > index ? timer_word_ns(kind, p, index) : -1.0;
+  endtask
+
+  task automatic program_timer(int kind, int p, int value);
+    timer_value[p][kind] = value;
+    if (kind == TIMER_FC) begin
+      set_periods(p, value, 32);
+    end else begin
+      set_timers(p, timer_value[p][TIMER_REPLAY], timer_value[p][TIMER_NAK]);
+    end
+  endtask
+
+  // The timer runs at 40 units when this starts. A period lowered above the
+  // count and a raised one must time the count in progress, and one lowered
+  // below it must expire at once, so its word leaves within 40 ns of the
+  // write's acknowledge (which comes some 20 ns after the write takes
+  // effect). The FC and NAK timers restart as they expire, the replay timer
+  // once the replay has been read, a lag that the first interval measures.
+  task automatic timer_change_case(int kind, int p, int first, string name);
+    real unit_ns = 16.0 * core_period_ns;
+    real tolerance_ns = 40.0;
+    real lag_ns;
+    real times[6];
+    real expected;
+    real requested;
+    int changes[3] = '{24, 64, 2};
+
+    wait_timer_word(kind, p, first, 2000.0, times[0]);
+    wait_timer_word(kind, p, first + 1, 40.0 * unit_ns + 500.0, times[1]);
+    if (times[0] < 0.0 || times[1] < 0.0) begin
+      fail($sformatf("port %0d %s timer at 40 units: fewer than two words within %0.0f ns", p, name,
+                     40.0 * unit_ns + 500.0));
+      return;
+    end
+    lag_ns = kind == TIMER_REPLAY ? times[1] - times[0] - 40.0 * unit_ns : 0.0;
+    $display("port %0d %s timer at 40 units: %0.1f ns between words", p, name, times[1] - times[0]);
+    if (times[1] - times[0] - 40.0 * unit_ns - lag_ns > tolerance_ns
+        || 40.0 * unit_ns + lag_ns - (times[1] - times[0]) > tolerance_ns) begin
+      fail($sformatf("port %0d %s timer at 40 units: %0.1f ns between words, expected %0.1f ns", p, name,
+                     times[1] - times[0], 40.0 * unit_ns));
+    end
+
+    // lowered above the count, then raised
+    for (int k = 0; k < 2; k++) begin
+      #(times[k + 1] + 150.0 - $realtime);
+      program_timer(kind, p, changes[k]);
+      expected = times[k + 1] + real'(changes[k]) * unit_ns + lag_ns;
+      wait_timer_word(kind, p, first + k + 2, expected + 500.0 - $realtime, times[k + 2]);
+      $display("port %0d %s timer set to %0d units 150 ns into the count: next word after %0.1f ns, expected %0.1f ns",
+               p, name, changes[k], times[k + 2] - times[k + 1], expected - times[k + 1]);
+      if (times[k + 2] < 0.0 || times[k + 2] - expected > tolerance_ns || expected - times[k + 2] > tolerance_ns) begin
+        fail($sformatf("port %0d %s timer set to %0d units 150 ns into the count: next word after %0.1f ns, expected %0.1f ns",
+                       p, name, changes[k], times[k + 2] < 0.0 ? -1.0 : times[k + 2] - times[k + 1],
+                       expected - times[k + 1]));
+        return;
+      end
+    end
+
+    // lowered below the count
+    #(times[3] + 500.0 - $realtime);
+    requested = $realtime;
+    program_timer(kind, p, changes[2]);
+    wait_timer_word(kind, p, first + 4, reg_ack_ns + 200.0 - $realtime, times[4]);
+    if (times[4] >= 0.0) begin
+      $display("port %0d %s timer set to %0d units 500 ns into the count: next word %0.1f ns after the write was acknowledged",
+               p, name, changes[2], times[4] - reg_ack_ns);
+    end
+    if (times[4] < requested || times[4] > reg_ack_ns + 40.0) begin
+      fail($sformatf("port %0d %s timer set to %0d units 500 ns into the count: %s", p, name, changes[2],
+                     times[4] < 0.0 ? $sformatf("no word within %0.0f ns of the write", $realtime - requested)
+                                    : $sformatf("next word %0.1f ns after the write was acknowledged, bound 40 ns",
+                                                times[4] - reg_ack_ns)));
+    end
+  endtask
+
+  task automatic timer_cases();
+    word_t words[$];
+    real start;
+    real last_fc;
+    for (int p = 0; p < 4; p++) begin
+      timer_value[p] = '{67, 64, 256};
+    end
+
+    // FC period of port 1. The far end keeps sending and the tile sends only
+    // ACK words back, so no packet holds up an FC word that is due.
+    source_enable[1] = 1'b0;
+    while (source_busy[1]) #1.0;
+    wait_timer_word(TIMER_FC, 1, tx_fc_ns[1].size(), 2000.0, last_fc);
+    program_timer(TIMER_FC, 1, 40);
+    timer_change_case(TIMER_FC, 1, tx_fc_ns[1].size(), "FC");
+    program_timer(TIMER_FC, 1, 67);
+    source_enable[1] = 1'b1;
+
+    // NAK timeout of port 2, on a gap that the far end has nothing to fill
+    partner[2].send_data = 1'b0;
+    start = $realtime;
+    while ((partner[2].unacked.size() != 0 || partner[2].out_words.size() != 0) && $realtime - start < 3000.0) #10.0;
+    program_timer(TIMER_NAK, 2, 40);
+    core_packet(words, 2, 2, 2_000_000, 1);
+    stamp_packet(words, 0, partner[2].tx_next + 12'd5, partner[2].expected - 12'd1, 0);
+    injected[2].push_back(words[0]);
+    timer_change_case(TIMER_NAK, 2, tx_nak_ns[2].size(), "NAK");
+    program_timer(TIMER_NAK, 2, 64);
+    partner[2].send_data = 1'b1;
+
+    // replay timeout of port 3, on one packet that the far end never acknowledges
+    stop_traffic(3);
+    wait_table_empty(3, 3000.0);
+    partner[3].ack_interval_ns = 1.0e6;
+    partner[3].ack_duplicates = 1'b0;
+    program_timer(TIMER_REPLAY, 3, 40);
+    source_words_accepted[3] = 0;
+    source_enable[3] = 1'b1;
+    while (source_words_accepted[3] == 0) #1.0;
+    source_enable[3] = 1'b0;
+    timer_change_case(TIMER_REPLAY, 3, tx_replay_ns[3].size(), "replay");
+    partner[3].ack_interval_ns = 30.0;
+    partner[3].ack_duplicates = 1'b1;
+    program_timer(TIMER_REPLAY, 3, 256);
+    wait_table_empty(3, 6000.0);
+    start_traffic(3, 8);
   endtask
 
   // gating a port off and on in mid-traffic
@@ -1570,6 +2054,7 @@ module llr_tile_tb;
     // register writes around the gate of a quiet port
     if (by_software) begin
       bring_up_write_sweep();
+      clear_write_aligned_all();
     end else begin
       clear_write_sweep();
     end
@@ -2144,6 +2629,120 @@ module llr_tile_tb;
     end
     $display("clearing writes around gate-off: %0d done, %0d with reg_error", cleared[0], cleared[1]);
     if (cleared[0] == 0 || cleared[1] == 0) fail("the clearing write sweep did not cross gate-off");
+  endtask
+
+  // The clearing write of clear_write_sweep, with the link drop a whole
+  // number of core cycles from the first core edge that can sample the
+  // request level raised at E1. A quiet port always drains in the same
+  // cycles, so offsets -8 to 0 put its idle once at each cycle around the
+  // write's decode, whatever the phase of the clocks. Neither end sends an
+  // FC word meanwhile, which could move the drain by a cycle. The four ports
+  // run side by side and take turns at the register port.
+  bit register_taken;
+
+  task automatic take_register_port();
+    while (register_taken) @(negedge cfg_clk);
+    register_taken = 1'b1;
+  endtask
+
+  task automatic turn_access(input bit write, input logic [15:0] address, input logic [31:0] data,
+                             output logic [31:0] rdata, output bit error);
+    take_register_port();
+    reg_access(write, address, data, rdata, error);
+    register_taken = 1'b0;
+  endtask
+
+  // Called at the falling cfg_clk edge where an access starts, so E1 comes
+  // 15 ns later.
+  task automatic drop_link_from_request(int p, int offset);
+    fork
+      begin
+        real request_edge;
+        real first_edge;
+        @(posedge cfg_clk);
+        request_edge = $realtime + 10.0;
+        first_edge = core_rise_ns + core_rise_period_ns
+                     * ($floor((request_edge - core_rise_ns) / core_rise_period_ns + 1.0e-6) + 1.0);
+        #(first_edge + real'(offset) * core_rise_period_ns + 0.1 - $realtime);
+        link_up[p] = 1'b0;
+      end
+    join_none
+  endtask
+
+  task automatic clear_write_aligned(int p);
+    logic [31:0] rdata;
+    logic [31:0] count_before;
+    logic [31:0] count_after;
+    word_t bad;
+    bit error;
+    bit refused;
+    int cleared[2];
+    real start;
+
+    bad = seal_control(control_word(TYPE_ACK, 12'd0, 12'd0, 1'b1));
+    bad[100] = ~bad[100];
+    count_before = 0;
+    for (int k = -8; k <= 0; k++) begin
+      start = $realtime;
+      do begin
+        #100.0;
+        turn_access(1'b0, port_status(p, LINK), '0, rdata, error);
+      end while ((error || rdata[1:0] != 2'd2) && $realtime - start < 3000.0);
+      if (error || rdata[1:0] != 2'd2) fail($sformatf("port %0d not ACTIVE within 3000 ns", p));
+      #300.0;
+      if (count_before == 0) begin
+        injected[p].push_back(bad);
+        #100.0;
+        turn_access(1'b0, port_status(p, CRC_ERRORS), '0, count_before, error);
+        if (count_before == 0) fail($sformatf("port %0d counted no crc error for a corrupted ACK word", p));
+      end
+
+      take_register_port();
+      @(negedge cfg_clk);
+      drop_link_from_request(p, k);
+      reg_access(1'b1, port_status(p, CRC_ERRORS), 32'h0, rdata, refused, 1'b1);
+      register_taken = 1'b0;
+      cleared[refused]++;
+
+      #150.0;
+      pcs_falling_edge(p);
+      link_up[p] = 1'b1;
+      start = $realtime;
+      do begin
+        turn_access(1'b0, GATE_STATUS, '0, rdata, error);
+      end while (!rdata[p] && $realtime - start < 3000.0);
+      turn_access(1'b0, port_status(p, CRC_ERRORS), '0, count_after, error);
+      if (count_after != (refused ? count_before : 32'h0)) begin
+        fail($sformatf("port %0d CRC_ERRORS went from %0d to %0d across a clearing write that returned reg_error %0d, link drop %0d core cycles from the request edge",
+                       p, count_before, count_after, refused, k));
+      end
+      count_before = count_after;
+    end
+    $display("port %0d aligned clearing writes: %0d done, %0d with reg_error", p, cleared[0], cleared[1]);
+    if (cleared[0] == 0 || cleared[1] == 0) fail($sformatf("port %0d aligned clearing writes did not cross gate-off", p));
+  endtask
+
+  task automatic clear_write_aligned_all();
+    for (int p = 0; p < 4; p++) begin
+      partner[p].fc_period_ns = 1.0e6;
+      set_periods(p, 4095, 32);
+    end
+    fork
+      clear_write_aligned(0);
+      clear_write_aligned(1);
+      clear_write_aligned(2);
+      clear_write_aligned(3);
+    join
+
+    // the FC periods go back while the links are down and the FC timers stand
+    link_up = 4'h0;
+    for (int p = 0; p < 4; p++) begin
+      partner[p].fc_period_ns = 1000.0;
+      wait_gate(p, 1'b0, 3000.0);
+      set_periods(p, 67, 32);
+    end
+    link_up = 4'hF;
+    wait_all_active(3000.0);
   endtask
 
   // A bring-up write to quiet port 3 swept across gate-on, the link rising in
