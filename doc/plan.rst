@@ -1437,6 +1437,17 @@ other. The worst pair of registers on different branches is then 30 + 25 + 25
 = 80 ps apart, within the 100 ps limit. The replay read path crosses the
 store, both crossbars and a partition under this one budget.
 
+Two small groups of the tile's own registers take a port budget directly and
+are clocked apart from the trees. The 44 registers that capture the
+``xbarN_rx_free_*`` returns stand at the top of the channel beside their pins
+and hang on a repeater chain from the ungated branch's root, sized so that
+they meet the register from which the crossbar budgets count, at SS and FF,
+within 15 ps. The two stages of each PCS reset synchronizer are the tile's
+only registers on that ``pcs_clk``, so the tile measures the scan port's
+budget from them alone, while timing across both levels measures it from the
+partition's registers. They are clocked at the partition's mean arrival,
+which the partition's own session writes beside its timing views.
+
 ``pcs_clk`` is planned at 180 ps rather than the 350 ps allowed, because the
 PCS input budget is measured from the clock pin and its hold check grows with
 the insertion delay (section `Budgets on the ports`_).
