@@ -57,20 +57,20 @@ module llr_port_cdc_fifo #(
   );
 
   // a side leaves its hold only on an acknowledge seen low after the hold
-  // began, so a stale acknowledge from an earlier reset cannot release it
+  // began, so a stale acknowledge from an earlier reset cannot release it.
+  // A release keeps the hold low for a second cycle even under a new reset,
+  // since the other clock can miss a single low cycle and would then keep
+  // its acknowledge high for good.
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
-      write_hold <= 1'b1;
+      write_hold <= write_hold | ~write_ack_low_seen | ~read_ack_in_write;
       write_ack_low_seen <= (write_hold & write_ack_low_seen) | ~read_ack_in_write;
       write_ack_pipe <= 1'b0;
       write_ack <= 1'b0;
     end else begin
-      if (write_hold && !read_ack_in_write) begin
-        write_ack_low_seen <= 1'b1;
-      end
+      write_ack_low_seen <= write_hold & (write_ack_low_seen | ~read_ack_in_write);
       if (write_hold && write_ack_low_seen && read_ack_in_write) begin
         write_hold <= 1'b0;
-        write_ack_low_seen <= 1'b0;
       end
       write_ack_pipe <= read_hold_in_write;
       write_ack <= write_ack_pipe & read_hold_in_write;
@@ -79,17 +79,14 @@ module llr_port_cdc_fifo #(
 
   always_ff @(posedge read_clk) begin
     if (!read_rst_n) begin
-      read_hold <= 1'b1;
+      read_hold <= read_hold | ~read_ack_low_seen | ~write_ack_in_read;
       read_ack_low_seen <= (read_hold & read_ack_low_seen) | ~write_ack_in_read;
       read_ack_pipe <= 1'b0;
       read_ack <= 1'b0;
     end else begin
-      if (read_hold && !write_ack_in_read) begin
-        read_ack_low_seen <= 1'b1;
-      end
+      read_ack_low_seen <= read_hold & (read_ack_low_seen | ~write_ack_in_read);
       if (read_hold && read_ack_low_seen && write_ack_in_read) begin
         read_hold <= 1'b0;
-        read_ack_low_seen <= 1'b0;
       end
       read_ack_pipe <= write_hold_in_read;
       read_ack <= read_ack_pipe & write_hold_in_read;

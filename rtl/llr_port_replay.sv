@@ -153,7 +153,7 @@ module llr_port_replay
   assign replayed_already = (cursor > replay_distance[5:0]) | ((cursor == replay_distance[5:0]) & first_issued);
   assign cursor_after = cursor + {5'd0, packet_end & ~reading_freed};
   assign cursor_free = (cursor_after > freed) ? cursor_after - freed : 6'd0;
-  assign timer_expired = timer == {cfg_replay_timeout, 4'h0} - 16'd1;
+  assign timer_expired = timer >= {cfg_replay_timeout, 4'h0} - 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

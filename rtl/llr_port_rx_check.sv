@@ -319,7 +319,7 @@ module llr_port_rx_check
   logic [15:0] nak_timer;
   logic        nak_expired;
 
-  assign nak_expired = nak_timer == {cfg_nak_timeout, 4'h0} - 16'd1;
+  assign nak_expired = nak_timer >= {cfg_nak_timeout, 4'h0} - 16'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n || !active) begin

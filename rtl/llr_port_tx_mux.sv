@@ -316,7 +316,7 @@ module llr_port_tx_mux
         fc_timer <= 16'd0;
         fc_due <= 1'b1;
       end else begin
-        if (fc_timer == {cfg_fc_period, 4'h0} - 16'd1) begin
+        if (fc_timer >= {cfg_fc_period, 4'h0} - 16'd1) begin
           fc_timer <= 16'd0;
           fc_due <= 1'b1;
         end else begin
