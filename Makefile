@@ -155,7 +155,7 @@ scan-chain-list:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 OWN_LAYOUT_CHECKS := check-floorplan check-floorplan-tile own-checks scan-shift-port scan-shift-tile \
-  tile-trunk-report tile-enable-report
+  tile-trunk-report tile-enable-report tile-edge-drc
 
 signoff: $(LAYOUT_FINAL_TARGETS)
 	status=0; \
