@@ -224,3 +224,33 @@ Open points
   from the acknowledge. The specification gives no figure for the wait of a
   due control word in traffic, so the FC case runs with no new packets on
   its port, where the FC word leaves about 20 ns before the acknowledge.
+
+After the RTL change
+--------------------
+
+Commit 491454f changed the RTL for the two failing runs: a released hold
+stays low for a second cycle even under a new reset, and each timer compares
+its count for at least the period. Sign-off ``--only
+lock,design,bench,coverage,mutants`` on that RTL:
+
+=========  ===========  ==================  ==========  ============
+level      bench runs   mutants, control    lines       branches
+=========  ===========  ==================  ==========  ============
+llr_tile   12 of 12     30/30, 19/20        1123/1123   467/469
+llr_port   12 of 12     30/30, 18/20        852/852     372/374
+=========  ===========  ==================  ==========  ============
+
+Both runs ended ``SIGNOFF FAIL`` only on the pending rows of
+``reset_core`` and ``registers``, under which nothing failed any more; the
+rows left ``signoff/pending`` in the same commit. The survivors:
+
+- tile: ``llr_port_cdc_fifo.sv`` line 123, ``write_rst_n`` stuck at 1 in the
+  receive FIFO's write pointer (line 126 before the change, as above);
+- partition: line 66, the new hold term's ``~read_ack_in_write`` inverted on
+  the receive FIFO's write side (PCS clock). It brings back the old hold on a
+  new reset, which harms only where the far side can miss a one-cycle low;
+  the core side samples a ``pcs_clk`` cycle (1.20 ns) every 0.94 ns, and
+  every PCS series of the bench passed with it. It was not proved
+  equivalent;
+- partition: ``llr_port_status.sv`` line 79, bit 26 of a counter, which
+  ``make bench-status`` catches outside sign-off.
