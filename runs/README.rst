@@ -231,6 +231,56 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 5,557.8
      - not read
      - Pin covers in the abstract, the top row, and the record run of tile 9
+   * - port 8
+     - routed, filled, GDS, views; sign-off ``--only`` slack, electrical, parasitics, corners
+     - +20.7 (flow)
+     - 0
+     - +12.6 (flow)
+     - 0
+     - 0 router; deck not run
+     - not read
+     - not read
+     - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
+   * - port 9
+     - routed, filled, GDS, views; sign-off ``--only`` timing, placement, electrical
+     - passed (30 of 30)
+     - 0
+     - passed
+     - 0
+     - 0 router; electrical failed (port buffer of ``cfg_store_rows[5]``)
+     - not read
+     - not read
+     - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
+   * - port 10
+     - routed, filled, GDS, views; whole sign-off, all but the record check passed
+     - +17.3
+     - 0
+     - +11.9
+     - 0
+     - 0 (sign-off drc passed)
+     - 8,787.1
+     - 64.0%
+     - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
+   * - tile 13
+     - on port 9; stopped at the ECO stage (``scan_out33``)
+     - -33.2 at placement, +0.9 after route (flow)
+     - -33.2
+     - +9.0 (flow)
+     - not read
+     - 0 router
+     - not read
+     - not read
+     - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
+   * - tile 15
+     - on port 10 and the abstract with cut obstructions; routed, filled, GDS; sign-off ``--only`` slack, electrical, parasitics, corners, routing
+     - +18.9
+     - 0
+     - +9.3
+     - 4 gcells one track over
+     - 0 router; edge check 0 markers against a partition; routing check passed (``--only``)
+     - 6,112.9 (flow)
+     - 10.7% of the free core
+     - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
@@ -252,10 +302,16 @@ tile 9. Tile 10 was made from commit 44034bd, tile 11 in a scratch clone
 from commit 44034bd with the top-row blockage of commit 9cabfd7 (the same
 code, under an earlier wording of its comment), and tile 12 from commit
 baa4686; their record is "Pin covers in the abstract, the top row, and the
-record run of tile 9".
+record run of tile 9". Ports 8 to 10 and tiles 13 to 15 were built in one
+working tree whose RTL was that of commit 491454f: port 8 with the scripts of
+commit bf1975f, port 9 of commit 59adb94, port 10 of commit 2ace6e2, tile 13
+of commit 59adb94 and tile 15 of commit 2ace6e2 (tile 14, stopped in its clock
+stage for the new abstract, is not listed); their record is "Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15".
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
 
 Bench and gate-level simulation faults are recorded in "Transmit stall in the error run" and
 "Far-end CRC error in gate-level model cases", the first mutant runs in "First mutant runs", and
 the reset series and timer cases in "Reset pulse series, timer changes and four survivors".
+The partition edge check and the abstract's cut obstructions are recorded in "Partition edges:
+the edge check, the marker at u_port1 and the cuts in the abstract".

@@ -155,3 +155,26 @@ Partition edges
 
 The edge check (``make tile-edge-drc``) on run tile 15 passed: no marker
 against a partition in its nine windows, 38 markers on single tile nets.
+
+Sign-off ``--only routing`` on run tile 15 took 88 minutes (two series of
+five strips, at gcells of 2.428 and 3 um) and found::
+
+    pass rules : 0 violations
+    pass opens : 0 of 56739 signal nets open
+    pass shorts : 0 shorts
+    fail pending/* : nothing fails under the pending row llr_tile:routing: remove the row
+
+so the row left ``signoff/pending``. The checker's raw reports held 10, 77,
+56, 15 and 8 markers in the first series and 1, 25, 26, 17 and 5 in the
+second, all but one on single tile nets. The one against a partition, which
+the check did not keep::
+
+    violation type: Lef58EolKeepOut
+        srcs: net:net37238 inst:u_port2
+        bbox = (272.7970, 146.8560) - (272.8100, 146.8940) on Layer M4
+
+lies at ``u_port2``'s south edge, where the abstract's M4 cover beside the
+V4 cut of ``pcs_rx_data[61]`` (x 71.904 to 71.928 um in the partition) starts
+at y 0.014 um, 34 nm below the cut and so below the partition's real M4
+(0.048 to 0.072 um), and a tile M4 wire ends just outside the outline. The
+edge check, at gcells of 2.428 um only, did not see it.
