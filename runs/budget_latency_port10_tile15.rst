@@ -1,5 +1,5 @@
 Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
-================================================================================================
+=================================================================================================
 
 These runs rebuilt both levels on 2026-12-21 for four faults of the last
 layout (run tile 12): the own flat hold at FF, the least setup slack of the
@@ -46,14 +46,14 @@ coverage passed; 44,203 synthesized cells.
 
 The sign-off timing audit counts these endpoints under each exception:
 
-============================================================  =====  ======
-exception                                                      func   shift
-============================================================  =====  ======
-set_max_delay, core_clk to pcs_clk (FIFO pointers, hand-over)    270     279
-set_false_path -hold, core_clk to pcs_clk                        270     279
-set_max_delay, pcs_clk to core_clk                               272     281
-set_false_path -hold, pcs_clk to core_clk                        272     281
-============================================================  =====  ======
+================================================================  ======  ======
+exception                                                         func    shift
+================================================================  ======  ======
+set_max_delay, core_clk to pcs_clk (FIFO pointers, hand-over)     270     279
+set_false_path -hold, core_clk to pcs_clk                         270     279
+set_max_delay, pcs_clk to core_clk                                272     281
+set_false_path -hold, pcs_clk to core_clk                         272     281
+================================================================  ======  ======
 
 Tile: runs tile 13 to 15
 ------------------------
