@@ -178,3 +178,13 @@ V4 cut of ``pcs_rx_data[61]`` (x 71.904 to 71.928 um in the partition) starts
 at y 0.014 um, 34 nm below the cut and so below the partition's real M4
 (0.048 to 0.072 um), and a tile M4 wire ends just outside the outline. The
 edge check, at gcells of 2.428 um only, did not see it.
+
+A second ``--only`` run on run tile 15 of every check but routing and the
+project group passed lock, design, size, structure, equivalence, RTL match,
+coverage, crossings, bench (12 of 12 runs), gate simulation (24 of 24),
+placement, power, mutants (30 of 30, 19 of 20 of control), LVS (7 of 7),
+grid, parasitics, electrical, slack (36 of 36, as above), corners and IR
+(1.86% on VDD, 1.88% on VSS). It was stopped at landing after 2 hours 55
+minutes, with the kit's DRC deck in 176 of its 250 windows, and macros,
+clocks, sdc, constrained, exceptions, goals and levels not judged. No whole
+run has been made on run tile 15.
