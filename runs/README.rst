@@ -305,7 +305,8 @@ baa4686; their record is "Pin covers in the abstract, the top row, and the
 record run of tile 9". Ports 8 to 10 and tiles 13 to 15 were built in one
 working tree whose RTL was that of commit 491454f: port 8 with the scripts of
 commit bf1975f, port 9 of commit 59adb94, port 10 of commit 2ace6e2, tile 13
-of commit 59adb94 and tile 15 of commit 2ace6e2 (tile 14, stopped in its clock
+of commit 59adb94 and tile 15 of commit 2ace6e2, which with the RTL is the tree of
+commit 491454f (tile 14, stopped in its clock
 stage for the new abstract, is not listed); their record is "Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15".
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
