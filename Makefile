@@ -15,6 +15,7 @@ include tools/tools.mk
 -include tools/layout.mk
 -include model/model.mk
 -include tools/checks.mk
+-include tools/handoff.mk
 
 # what the layout include provides
 PORT_PLACE_TARGET ?= port-place
@@ -38,7 +39,10 @@ help:
 	@echo "scan-shift-tile             scan shift through every chain of the placed tile"
 	@echo "check                       the test command that CI runs"
 	@echo "signoff-ci                  sign-off checks that CI runs"
-	@echo "signoff                     every level to GDS, then full sign-off"
+	@echo "signoff                     every level to GDS, the hand-off views, then full sign-off"
+	@echo "handoff                     GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
+	@echo "handoff-views               copies the small hand-off views to views/"
+	@echo "handoff-reports             trunk, enable, clock and IR reports of the last make signoff into views/reports"
 	@echo "model                       protocol models"
 	@echo "bench-status                status counters across bit 26 in the simulator"
 	@echo "own-checks                  flat timing, clocks, SLVT share, outline and reset simulation"
@@ -155,9 +159,9 @@ scan-chain-list:
 SIGNOFF_ARGS ?=
 SIGNOFF_JOBS ?= 8
 OWN_LAYOUT_CHECKS := check-floorplan check-floorplan-tile own-checks scan-shift-port scan-shift-tile \
-  tile-trunk-report tile-enable-report tile-edge-drc
+  tile-trunk-report tile-enable-report tile-edge-drc check-views
 
-signoff: $(LAYOUT_FINAL_TARGETS)
+signoff: $(LAYOUT_FINAL_TARGETS) handoff
 	status=0; \
 	$(MAKE) -k $(OWN_LAYOUT_CHECKS) SCAN_SHIFT_PORT_NETLIST=$(BUILD)/port/final.v \
 	  SCAN_SHIFT_TILE_NETLIST=$(BUILD)/tile/final.v > $(BUILD)/own-layout-checks.log 2>&1 & own=$$!; \
@@ -166,3 +170,13 @@ signoff: $(LAYOUT_FINAL_TARGETS)
 	wait $$own || { echo "own layout checks failed: $(BUILD)/own-layout-checks.log"; status=1; }; \
 	tail -n 40 $(BUILD)/own-layout-checks.log; \
 	exit $$status
+
+# trunk, enable, clock and IR reports from the last whole sign-off run and the
+# own checks beside it, into the committed hand-off reports
+HANDOFF_RUN ?= the last make signoff run
+.PHONY: handoff-reports
+
+handoff-reports:
+	python3 scripts/handoff_reports.py --build $(BUILD) --port-report $(BUILD)/signoff/llr_port/report.json \
+	  --tile-report $(BUILD)/signoff/llr_tile/report.json --commit $$(git rev-parse --short HEAD) \
+	  --run "$(HANDOFF_RUN)" --out views/reports

@@ -1339,14 +1339,14 @@ Tile pins
      - per port ``xbarN_tx_*`` (277), ``xbarN_rx_*`` (270), ``xbarN_rx_free_*``
        (11), above partition N
      - 4 x 558
-     - 1,186 per partition width on M5 and M7
-     - 47%
+     - 2,021 per partition width on M3 and M5
+     - 28%
    * - south
      - per port ``pcsN_rx_*`` (260), ``pcsN_tx_*`` (260), ``pcs_clkN``,
        ``pcsN_rst_n``, under cluster N and its channel
      - 4 x 522
-     - 1,312 per 72 um on M5 and M7
-     - 40%
+     - 1,750 per 72 um on M3 and M5
+     - 30%
    * - west, along the band
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*`` (84),
        ``scan_en``, ``scan_inN`` and ``scan_outN`` (88)
@@ -1365,11 +1365,11 @@ Clocking
 Trunk and gates
 ---------------
 
-``core_clk`` enters at the middle of the west edge, inside the band. A trunk
-on M6 and M7 with a non-default rule runs 158 um east to the point between
-partitions 1 and 2 and splits there as an H: 77 um to each half and 38.5 um
-more to each partition's gate. G0 to G3 stand in the band just south of their
-partition's ``core_clk`` pin, 273.5 um of trunk from the pin. G4 and the
+``core_clk`` enters at the middle of the west edge, 11.9 um above the band. A
+trunk on M6 and M7 with a non-default rule runs 158 um east to the point
+between partitions 1 and 2 and splits there as an H: 77 um to each half and
+38.5 um more to each partition's gate. G0 to G3 stand in the band just south of
+their partition's ``core_clk`` pin, 273.5 um of trunk from the pin. G4 and the
 ungated branch start at the split point and are delayed to match. Each
 partition builds its own tree from its pin, and the top balances G4's branch
 and the ungated branch against the partitions' pin-to-register latency from

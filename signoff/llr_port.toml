@@ -117,3 +117,16 @@ reason = "reset hand-over levels of each FIFO, independent bits"
 scheme = "qualified"
 from = ["*.memory*"]
 reason = "FIFO words are written a full pointer synchronization before the other side may read them"
+
+# hand-off views, committed by make handoff-views and written again by make handoff
+[[rebuilt]]
+committed = "views/llr_port/*.lef"
+built = "build/handoff/llr_port/*.lef"
+
+[[rebuilt]]
+committed = "views/llr_port/*.lib"
+built = "build/handoff/llr_port/*.lib"
+
+[[rebuilt]]
+committed = "views/llr_port/*.sdc"
+built = "build/handoff/llr_port/*.sdc"

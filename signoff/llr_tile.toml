@@ -69,3 +69,16 @@ reason = "held from before the request level rises until done returns"
 scheme = "qualified"
 from = ["u_register_block.answer_rdata*", "u_register_block.answer_error*"]
 reason = "held from before the done level rises until the request falls"
+
+# hand-off views, committed by make handoff-views and written again by make handoff
+[[rebuilt]]
+committed = "views/llr_tile/*.lef"
+built = "build/handoff/llr_tile/*.lef"
+
+[[rebuilt]]
+committed = "views/llr_tile/*.lib"
+built = "build/handoff/llr_tile/*.lib"
+
+[[rebuilt]]
+committed = "views/llr_tile/*.sdc"
+built = "build/handoff/llr_tile/*.sdc"
