@@ -51,8 +51,12 @@ $(LAYOUT)/port/place.odb $(LAYOUT)/port/place.def $(LAYOUT)/port/place.v $(LAYOU
 	grep -E '^(placed:|Design area|tns|wns)' $(@D)/place.log
 	$(call picture,$(@D)/place.def,$(@D)/place.png)
 
+# the router's own abstract writer, in a hook
+ABSTRACT_LEF_TCL := tools/write_abstract_lef.tcl
+export ABSTRACT_LEF_TCL
+
 $(LAYOUT)/port/abstract.inputs.sha256: FORCE
-	$(call stamp,flow/settings.tcl flow/abstract.tcl $(PORT_SDC) $(PORT_CHAIN_LIST))
+	$(call stamp,flow/settings.tcl flow/abstract.tcl flow/abstract_edge.tcl $(ABSTRACT_LEF_TCL) $(PORT_SDC) $(PORT_CHAIN_LIST))
 
 # One session a corner, so that each view holds its own corner's delays.
 # The views come from the routed partition unless PORT_ABSTRACT_SOURCE names another database.
