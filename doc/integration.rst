@@ -682,6 +682,20 @@ The partition's LEF and Liberty views are the ones the tile was built with.
 The chip needs them only to time or rebuild the tile from its netlist, since
 the tile's views and GDS already contain the partitions.
 
+``make check-views`` checks the views by use. The tile's Liberty view of each
+corner gives every port's worst setup and hold slack per clock, and each
+clock pin's insertion, within 1 ps plus 0.5% of the delay inside the tile of
+the routed tile's own timing under the same port constraints (largest
+difference 1.20 ps at SS, 0.92 ps at TT and 0.74 ps at FF, runs port 10 and
+tile 15). A bound that ignores clock latency has no Liberty form, so the
+views time the reset pins and ``pcsN_rx_link_up`` as ordinary synchronous
+inputs of their synchronizers' clocks. The chip bounds the wire from such a
+pin to the tile's pin as the tile's constraints bound it inside, to one
+``core_clk`` period with its hold check dropped. The view writer also leaves
+out the clock-to-clock bounds, which concern only paths inside the tile. The
+abstracts of both levels agree with their GDS in outline, pin names, pin
+shapes and layers.
+
 Registers
 =========
 
@@ -728,7 +742,11 @@ project, together with the limits found for this hand-off.
   chip's tracks (section `Outline and orientation`_).
 - The insertion of ``cfg_clk``, the routed mean arrival of ``core_clk`` and
   the feed model of the sign-off's drop check are not given.
-- *Mariazell-LLR specification*, section Tile pins, counts the north and
-  south slots on M5 and M7, where the layout places those pins on M3 and M5,
-  and section Clocking places ``core_clk`` inside the band, where the layout
-  puts it at the middle of the west edge, 11.9 um above the band.
+- The partition's Liberty view reads up to 24.9 ps more setup slack at SS
+  than its layout on 15 ``cfg_vl_size`` inputs (and on ``free_total[77]`` at
+  FF), because the view writer leaves out the kit's ``FAx1`` arc from
+  ``CON`` to ``SN``. Those pins are driven by the tile's own registers, so
+  the tile's views are not affected, and the flat timing of both levels,
+  which counts the arc, meets setup with +17.8 ps at SS. The tile's own
+  timing by the partition's views reads those paths too well by the same
+  amount.

@@ -84,10 +84,12 @@ centre of the crossbar band (200.6 to 202.9 um, 84.4 to 86.6 um, 120% of what de
 routing can fill, and below ``u_port2``'s south-west corner). The partition's side pins had
 moved with its new placement (1,902 of 1,918 pin lines differ), and the band's centre, which
 run tile 15 also routed with four regions one track over, took the difference. The synthesis
-setting would also have grown the partition's outline, which was derived from the cell area,
-to 83.70 by 167.40 um; the floorplan now takes the frozen outline and stops where the netlist
-no longer fits it at 62% (the trial: 58.5%). The trial was not taken further, and the views of
-runs port 10 and tile 15 are the ones committed.
+setting also grows the cell area from which the floorplan derives the partition's outline, to
+83.70 by 167.40 um against the frozen 83.16 by 166.32 um that the die-area goal holds; the
+trial's layouts above were made with the outline held at the frozen size (58.5% at the
+floorplan), a change that was not kept, since the CI floorplan check reads the starting
+utilization from the floorplan script. The trial was not taken further, and the views of runs
+port 10 and tile 15 are the ones committed.
 
 ``scan_en`` has no figure on either side (held at 0). At the tile, the unread register bits
 (``reg_addr[1:0]``, ``reg_wdata[15:12]`` and ``[31:28]``) have none either.

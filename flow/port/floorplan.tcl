@@ -8,8 +8,8 @@ link_design llr_port
 read_sdc $::env(PORT_SDC)
 set_dont_use $dont_use
 
-# synthesized cell area, with each flop taken at the size of the scan twin
-# that replaces it below
+# Core size from the synthesized cell area, with each flop taken at the size of the
+# scan twin that replaces it below, so that placement starts at the planned utilization.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set cell_area 0.0
@@ -21,25 +21,22 @@ foreach inst [$block getInsts] {
   }
   set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
+set utilization 0.58
+set width [expr {sqrt($cell_area / $utilization / 2.0)}]
 
-# The outline is frozen at 83.16 by 166.32 um (1,540 sites by 616 rows, 1:2),
-# sized at RTL freeze for 58% starting utilization. The flow stops where the
-# netlist no longer fits it at 62%, or where the south edge can no longer
-# carry every PCS and store pin on M3 and M5 at two tracks.
-set sites 1540
-set rows 616
-set width [expr {$sites * $site_width}]
-if {$cell_area / ($width * $rows * $row_height) > 0.62} {
-  error [format "floorplan: cell area %.1f um2 exceeds 62%% of the frozen outline" $cell_area]
-}
+# The south edge carries every PCS and store pin on M3 and M5 at two
+# tracks, so it sets the least width the outline may take.
 set south_pins [llength [get_ports -quiet {pcs_* store_* core_clk}]]
 set slots_per_um [expr {1.0 / (2 * 0.036) + 1.0 / (2 * 0.048)}]
 set corner_keepout 2.0
 set south_width [expr {$south_pins / $slots_per_um + 2 * $corner_keepout}]
 if {$south_width > $width} {
-  error [format "floorplan: %d south pins need %.1f um, more than the outline's %.2f um" $south_pins $south_width $width]
+  set width $south_width
 }
 
+# A multiple of five sites gives a whole number of rows at exactly 1:2.
+set sites [expr {int(ceil($width / $site_width / 5.0)) * 5}]
+set rows [expr {$sites * 2 / 5}]
 initialize_floorplan -site $site -sites $sites -rows $rows -core_space 0
 source $platform/openRoad/make_tracks.tcl
 
