@@ -12,10 +12,10 @@ budgets are specified in *Mariazell-LLR specification*, and every port in
 *Mariazell-LLR ports and registers*.
 
 The layout figures in this document are read from the routed layouts of run
-port 10 and run tile 15, built from the RTL and scripts of commit 491454f and
-recorded in "Budget latencies, partition constraints and the new abstract:
-runs port 8 to 10 and tile 13 to 15". Neither layout has been through a
-recorded sign-off run (section `Open items and limits`_).
+port 10 and run tile 15, built from the RTL and scripts of commit 491454f.
+The recorded sign-off run at commit 6fc38ef rebuilt them byte for byte and
+gave ``SIGNOFF PASS`` at both levels (record "Recorded sign-off run at commit
+6fc38ef"). The hand-off reports of that run are in ``views/reports/``.
 
 Outline and orientation
 =======================
@@ -705,22 +705,10 @@ The register map and the outcome of each access are given in
 Open items and limits
 =====================
 
-The design is not signed off, and the figures in this document come from
-runs port 10 and tile 15, not from a recorded sign-off run. The open items
-are those of *Mariazell-LLR*, sections Targets and results and Using the
-project, together with the limits found for this hand-off.
+Both levels passed sign-off in the recorded run at commit 6fc38ef. Release
+1.0, with its own recorded run and the release bars of the sign-off command
+at each level, has not been made. These limits remain.
 
-- The recorded run of ``make signoff`` at commit 459ad50 (runs port 7 and
-  tile 9) passed the partition and left the tile open on its routing check,
-  with 4,488 end-of-line keep-out markers at the partitions' pins. No such
-  run has been made on runs port 10 and tile 15.
-- Run port 10's whole sign-off run passed every check but ``record``, whose
-  figures moved with the new constraints (2,204 excepted endpoints against
-  27,950 recorded).
-- Run tile 15 has had only ``--only`` runs. Its DRC deck stopped in 176 of 250
-  windows, and macros, clocks, sdc, constrained, exceptions, goals and levels
-  were not judged. Its routing check passed in an ``--only`` run, not yet in a
-  whole run.
 - The routing check's raw report on run tile 15 held one end-of-line
   keep-out marker at ``u_port2``'s south edge on M4, which the check did not
   keep. There an M4 pin cover of the partition's abstract reaches 34 nm below

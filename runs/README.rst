@@ -252,7 +252,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - not read
      - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
    * - port 10
-     - routed, filled, GDS, views; whole sign-off, all but the record check passed
+     - routed, filled, GDS, views; whole sign-off, all but the record check passed; ``SIGNOFF PASS`` in the recorded run at commit 6fc38ef
      - +17.3
      - 0
      - +11.9
@@ -272,13 +272,13 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - not read
      - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
    * - tile 15
-     - on port 10 and the abstract with cut obstructions; routed, filled, GDS; sign-off ``--only`` slack, electrical, parasitics, corners, routing
+     - on port 10 and the abstract with cut obstructions; routed, filled, GDS; ``SIGNOFF PASS`` in the recorded run at commit 6fc38ef
      - +18.9
      - 0
      - +9.3
      - 4 gcells one track over
-     - 0 router; edge check 0 markers against a partition; routing check passed (``--only``)
-     - 6,112.9 (flow)
+     - 0 (sign-off routing and drc passed); edge check 0 markers against a partition
+     - 5,656.8
      - 10.7% of the free core
      - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
 
@@ -315,4 +315,58 @@ Bench and gate-level simulation faults are recorded in "Transmit stall in the er
 "Far-end CRC error in gate-level model cases", the first mutant runs in "First mutant runs", and
 the reset series and timer cases in "Reset pulse series, timer changes and four survivors".
 The partition edge check and the abstract's cut obstructions are recorded in "Partition edges:
-the edge check, the marker at u_port1 and the cuts in the abstract".
+the edge check, the marker at u_port1 and the cuts in the abstract". The hand-off views and
+their checks are recorded in "Hand-off views of runs port 10 and tile 15, and their checks by
+use", and the recorded run of both levels in "Recorded sign-off run at commit 6fc38ef".
+
+RTL freeze and later changes
+----------------------------
+
+RTL freeze is declared at RTL commit 8dd470a: the design file lists and the
+partition's file list are unchanged since, and a later RTL change needs a
+reason from a report, a review or a failing test. Coverage is in CI from this
+freeze on. Two changes followed. At commit b1203c7 the scan ports are declared
+in the RTL of both levels (outputs held low until the chains are stitched),
+because the tile's sign-off (run tile 6) found the partition's LEF pins missing
+from its RTL model, partition inputs that only the layout connected, and a
+final tile netlist that the gate simulation could not build; in the same
+commit the store's write-buffer assertion starts at the first reset, since it
+fired in gate simulation before reset. No functional logic changed. At commit
+491454f, with failing bench runs for its reason, a reset release holds the
+clock-crossing FIFO's hand-over low for two cycles, so that a series of reset
+pulses acts as one reset, and each of the three timers expires once its count
+reaches the programmed period, so that a period lowered below the count
+applies at once.
+
+The partition outline is 83.16 by 166.32 um (13,831 um2), computed at 58%
+utilization and a height of twice the width from the synthesized cell area
+with each flop counted at the size of its scan flop (8,001.0 um2 against
+7,063.8 um2 before scan). The tile outline follows from its floorplan
+(``flow/tile/floorplan.tcl``): 389.88 by 317.52 um (123,795 um2). Runs port 1
+to port 4 and tile 1 to tile 4 used smaller outlines from the area before
+scan.
+
+Recorded sign-off runs
+----------------------
+
+``make signoff SIGNOFF_ARGS=--record`` has been run end to end as one command
+in a fresh clone from an empty build folder twice:
+
+- at commit 459ad50 (layouts of runs port 7 and tile 9), in 307 minutes: 13.5
+  to build both levels to GDS, 55 for the partition's whole run and 239 for
+  the tile's. The partition was ``SIGNOFF PASS`` and the tile ``SIGNOFF
+  OPEN`` on its routing check, with 4,488 end-of-line keep-out markers at the
+  partitions' pins;
+- at commit 6fc38ef (a clean rebuild equal, byte for byte in its final DEFs,
+  to runs port 10 and tile 15), in 278 minutes: 17 to build both levels, 58
+  for the partition's whole run and 204 for the tile's. Both levels were
+  ``SIGNOFF PASS`` and every own check passed (record "Recorded sign-off run
+  at commit 6fc38ef").
+
+CI (``.ci/run`` in a fresh clone with an empty home folder) passed 9 of 9
+steps in 39 minutes at commit d7f594c, again at commit 4893f07 and in 38
+minutes at commit 1d78904, 10 of 10 steps (with ``make bench-status``) in
+about 37 minutes at commit 52dbcdc, and 9 of 10 at commit 429c877, where the
+floorplan target check failed on the frozen-outline form of the partition's
+floorplan script; with the script as before (commit 83ba381) that check
+passed.
