@@ -484,8 +484,9 @@ the registers started with. No order between the reset pins is specified.
 
 After the core reset the ports stay DOWN until software sets their enable
 bits, which it does only after the switch core has returned every block of
-that port. From the enable each port's link control waits 2048 ``core_clk``
-cycles (1.93 us) before its first INIT. PCS words are taken only after both
+that port. Each port's first INIT leaves no sooner than 2048 cycles of the
+port's gated ``core_clk`` (1.93 us) after the core reset, and at once after the
+enable when those cycles have passed. PCS words are taken only after both
 FIFO sides have seen the release of ``pcsN_rst_n``. The outputs in reset and
 the first transfers after each release are given in *Mariazell-LLR ports and
 registers*, section Resets at the ports, and the state that each reset

@@ -364,7 +364,7 @@ can be 0 between the sop and the eop of a packet. A packet that starts at
 ``xbarN_rx`` always ends with an eop, with ``xbarN_rx_error`` = 1 when it is
 bad.
 
-The receive FIFO absorbs ``xbarN_rx_ready`` at 0 for about 4 cycles at line
+The receive FIFO absorbs ``xbarN_rx_ready`` at 0 for up to 4 cycles at line
 rate. A longer stall overflows it at the PCS side, which drops the rest of the
 packet. The far end replays it.
 
@@ -376,8 +376,9 @@ whatever the state of the port. It adds ``xbarN_rx_free_count``
 blocks to the running total of port N and data VL ``xbarN_rx_free_vl``. The
 switch core returns blocks only for packets delivered with
 ``xbarN_rx_error`` = 0 on VL 0 to 14, and counts a packet on VL 8 to 14
-against data VL (*vl* mod 8). While port N's enable bit is 0 the totals are
-held at 0 and returns are discarded.
+against data VL (*vl* mod 8). From a core reset until port N's enable bit is
+first set, its totals are held at 0 and returns are discarded. From then on
+every return is added, whatever the enable bit.
 
 PCS receive
 -----------
@@ -396,7 +397,8 @@ A word is transferred in each cycle in which ``pcsN_tx_valid`` and
 is 0. ``pcsN_tx_valid`` can be 0 between the sop and the eop of a packet,
 because new packets are sent cut-through from the switch core and replayed
 packets from the store. While ``pcsN_rx_link_up`` is 0 the transmit FIFO
-discards its words at the PCS side and ``pcsN_tx_valid`` is 0.
+discards its words at the PCS side. ``pcsN_tx_valid`` is 0 from the second
+``pcs_clkN`` edge after ``pcsN_rx_link_up`` falls.
 
 Register port
 -------------
@@ -448,10 +450,10 @@ word of a link packet carries the header.
      - header field
    * - [255:252]
      - type: 1 DATA, 2 ACK, 3 NAK, 4 FC, 5 INIT, 6 INIT_ACK. Types 0 and 7 to
-       15 are reserved, and a word of such a type is dropped and counted as a
-       CRC error.
+       15 are reserved. A packet whose first word has a reserved type is
+       dropped whole and counted once as a CRC error.
    * - [251:248]
-     - VL (DATA)
+     - VL (DATA). 0 in control words, and ignored in them on receive.
    * - [247:240]
      - length in words, 1 to 128 (DATA). 1 in control words.
    * - [239:228]
@@ -654,7 +656,8 @@ registers are ignored.
    * - 0x010
      - TX_PACKETS
      - WC
-     - new data packets sent, replays not included
+     - new data packets sent, replays not included. A packet stored during
+       a drain and first sent by a replay is not counted.
    * - 0x014
      - RX_PACKETS
      - WC
@@ -674,8 +677,9 @@ registers are ignored.
    * - 0x024
      - CRC_ERRORS
      - WC
-     - DATA packets with a bad CRC-16 or header check, control words with a
-       bad CRC-16, words of a reserved type
+     - DATA packets with the expected number and a bad CRC-16, DATA headers
+       with a bad header check, control words with a bad CRC-16, words of a
+       reserved type. Duplicates and gaps are not checked for their CRC-16.
    * - 0x028
      - DUPLICATES
      - WC
@@ -858,7 +862,8 @@ lower halves of the east and west edges.
      - out
      - 32
      - ``core_clk``
-     - with ``csr_ack``, read data, 0 for a write
+     - with ``csr_ack``, read data. For a write, the value before the
+       write, which the register block ignores.
    * - ``port_run``
      - in
      - 1
@@ -989,9 +994,9 @@ Requests that meet
        new value
    * - a block-free return while the port is gated off
      - added to the port's totals, seen by the port when it runs again
-   * - a block-free return while the enable bit is 0, or in the cycle it is
-       cleared
-     - discarded, the totals are 0
+   * - a block-free return while the enable bit is 0
+     - discarded, with the totals at 0, if the enable bit has not been set
+       since the core reset. Otherwise added.
    * - two register requests
      - cannot happen, the four-phase handshake keeps one access open
 
@@ -1007,14 +1012,22 @@ Resets at the ports
      - first transfers after the release
    * - ``core_rst_n``
      - all ``xbarN_tx_ready``, ``xbarN_rx_valid``, ``xbarN_tx_credit`` at
-       0. ``pcsN_tx_valid`` at 0. ``reg_ack`` at 0 from the third
-       ``cfg_clk`` edge after the pin is asserted.
+       0. ``pcsN_tx_valid`` at 0 about 3 ``core_clk`` and 3 ``pcs_clkN``
+       cycles after the pin is asserted, through the transmit FIFO's reset
+       hand-over. A word held by ``pcsN_tx_ready`` at 0 stays valid until it
+       is taken, and the words sent meanwhile were in the FIFO before the
+       reset. ``reg_ack`` at 0 from the third ``cfg_clk`` edge after the pin
+       is asserted.
      - A register access sampled in the first ``cfg_clk`` cycle after the
        release completes once the core side is out of reset. Top registers
        answer with their reset values. Port status accesses complete with
        ``reg_error`` = 1, because the enable bits are 0. Bring-up writes
-       succeed. No crossbar transfer is taken until software enables the
-       port and the link reaches ACTIVE.
+       succeed. The switch core keeps a word that it presents unchanged
+       across the reset, or withdraws it within 3 cycles of the assertion,
+       and starts again with a sop. A word that is not a sop and follows no
+       taken sop (the rest of a packet cut by the reset) is taken and dropped
+       whatever the state of the port. No sop is taken until software
+       enables the port and the link reaches ACTIVE.
    * - ``pcsN_rst_n``
      - ``pcsN_tx_valid`` at 0, ``pcsN_rx_*`` discarded. Port N drains as for
        a link drop.
@@ -1026,9 +1039,10 @@ Resets at the ports
      - A request sampled in the first cycle after the release starts once
        the core side's done level of any aborted access has cleared.
 
-The outputs take the values in the table within 4 cycles of the reset's own
-clock after the pin is asserted (two synchronizer stages, the output register
-and, on a gated port, the gate opening). Before that, after power-up, they
+Unless the table gives another delay, the outputs take the values in the
+table within 4 cycles of the reset's own clock after the pin is asserted (two
+synchronizer stages, the output register and, on a gated port, the gate
+opening). Before that, after power-up, they
 hold whatever the registers started with, so the far end takes no PCS word
 while ``pcsN_rst_n`` is low and the switch core takes no transfer while
 ``core_rst_n`` is low.

@@ -390,6 +390,10 @@ ignored.
 Errors
 ------
 
+A duplicate, a gap and a bad header check are decided at the header, and a
+bad CRC-16 at the eop. A NAK already issued is sent even if its packet is
+accepted before it leaves.
+
 .. list-table::
    :header-rows: 1
    :widths: 32 68
@@ -408,7 +412,8 @@ Errors
    * - DATA after ``expected``
      - gap, dropped, one NAK with ``expected`` per gap. The NAK is sent again
        when the NAK timer (``cfg_nak_timeout`` x 16 cycles) expires while it
-       is still outstanding.
+       is still outstanding. The NAK timer starts when the NAK is decided and
+       restarts each time it expires.
    * - control word with bad CRC-16, or type 0 or 7 to 15
      - dropped, counted as a CRC error
    * - sop while a packet is open
@@ -485,12 +490,19 @@ Link control
        half-accepted ``xbar_tx`` packet (its first word transferred) is
        taken, stamped, written to the store and kept in the table, but not
        sent. No new first word is transferred. The transmit pipeline is
-       flushed. ``port_idle`` rises when this is done and no store or CSR
+       flushed, and words that have not reached the transmit FIFO are
+       discarded, so a packet on the line can end without its eop. The far
+       end abandons it at its next sop, and the resync's replay sends it
+       whole. ``port_idle`` rises when this is done and no store or CSR
        access is in flight, and the state becomes DOWN. Table, sequence
        numbers and credit state are kept.
 
 INIT and INIT_ACK carry the sender's ``tx_next``, its ``expected`` and its
-``kept`` flag. Received INIT and INIT_ACK words are handled as follows.
+``kept`` flag as they stand when the word enters the transmit FIFO. An
+INIT_ACK issued as an episode completes can therefore carry the values that
+the completion sets, and ``tx_next`` does not count a packet taken at the pins
+that waits for ACTIVE. Received INIT and INIT_ACK words are handled as
+follows.
 
 .. list-table::
    :header-rows: 1
@@ -556,9 +568,11 @@ the link before the reset, and any INIT_ACK that answers such a word, has
 arrived. Such an INIT_ACK would otherwise look exactly like the answer to the
 new INIT. The wait is two flight times of the link plus two packets of
 maximum length, well under 1 us for a 300 ns round trip. The port enforces
-it: after a core reset its link control counts 2048 cycles of its own clock
-(1.93 us) before the first INIT, and because the gate is off until the enable
-bit is set, the count starts when the port is first enabled. The bring-up
+it: its first INIT leaves no sooner than 2048 cycles of its own clock
+(1.93 us) after the core reset, and at once after the enable when those cycles
+have passed. Cycles in which the gate is forced on, after the core reset or for
+a PCS reset and its FIFO hand-over, count as well, and all of them lie after
+the reset. The bring-up
 sequence waits longer anyway, for the switch core to return all blocks of the
 port before it sets the enable bit.
 
@@ -705,16 +719,12 @@ first FC word that arrives after the receive direction is back in order.
 Because occupied blocks survive INIT, a port does not advertise buffer space
 that the switch core still holds. After a core reset the delivered counts are
 0, and block-free returns for packets delivered before the reset must not be
-counted. For this reason the block-free totals of a port stay at 0 while its
-enable bit is 0, and software sets the enable bit only after the switch core
-has returned every block of that port.
-
-Note that the enable bit clears the block-free totals but not the delivered
-counts. If software clears the enable bit of a port that has run since the
-last core reset and sets it again, occupied[v] afterwards includes all blocks
-returned before the clear, and the port advertises that much less space.
-A port that has run is therefore taken out of service by its link rather
-than by its enable bit, or the core reset follows the clear.
+counted. For this reason the block-free totals of a port stay at 0, and
+returns are discarded, from a core reset until its enable bit is first set.
+Software sets the enable bit only after the switch core has returned every
+block of that port. From then on every return is added whatever the enable
+bit, so occupied[v] stays exact when a port that has run is disabled and
+enabled again.
 
 ``cfg_vl_size`` must not exceed 2048 blocks, because the modular check covers
 2048 blocks. A VL that carries the whole line needs at least the blocks that
