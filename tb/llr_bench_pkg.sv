@@ -25,6 +25,7 @@ package llr_bench;
     bit fc_after_drop;
     int out_corrupt_init;
     int out_drop_ack_words;
+    int out_drop_data_packets;
     int rng = 99;
 
     function bit chance(int percent);
@@ -95,6 +96,16 @@ package llr_bench;
   real tx_fc_ns[4][$];
   real tx_nak_ns[4][$];
   real tx_replay_ns[4][$];
+
+  // DATA sequence numbers leaving the tile, while a test records them
+  bit record_tx[4];
+  logic [11:0] tx_sequence[4][$];
+  real tx_sequence_ns[4][$];
+
+  // words taken by the tile at its pcs_rx pins
+  real rx_nak_ns[4][$];
+  real rx_init_ack_ns[4][$];
+  int rx_fc_words[4];
 
   // time from the last data word into the tile to each stand-alone ACK out
   real ack_after_rx_ns[4][$];

@@ -84,7 +84,10 @@ module llr_link_partner #(
     if (sop) begin
       out_dropping = 1'b0;
       if (word_type(data) == TYPE_DATA) begin
-        if (f.chance(f.out_drop_data)) begin
+        if (f.out_drop_data_packets > 0) begin
+          f.out_drop_data_packets--;
+          out_dropping = 1'b1;
+        end else if (f.chance(f.out_drop_data)) begin
           out_dropping = 1'b1;
         end else if (f.chance(f.out_corrupt_data)) begin
           data[100] = ~data[100];
@@ -218,6 +221,10 @@ module llr_link_partner #(
       end
       if (tx_kind == TYPE_DATA) begin
         tx_cur_seq = word_seq(data);
+        if (record_tx[PORT]) begin
+          tx_sequence[PORT].push_back(tx_cur_seq);
+          tx_sequence_ns[PORT].push_back(now);
+        end
         tx_cur_new = tx_packets_seen == 0 || seq_before(tx_highest_seq, tx_cur_seq);
         if (tx_cur_new) begin
           tx_highest_seq = tx_cur_seq;
@@ -416,6 +423,16 @@ module llr_link_partner #(
 
     ep = partner[PORT];
     cycle++;
+
+    // word that the tile takes at this edge
+    if (rx_valid && rx_sop) begin
+      case (word_type(rx_data))
+        TYPE_NAK:      rx_nak_ns[PORT].push_back($realtime);
+        TYPE_INIT_ACK: rx_init_ack_ns[PORT].push_back($realtime);
+        TYPE_FC:       rx_fc_words[PORT]++;
+        default:       ;
+      endcase
+    end
 
     // link loss empties both directions of the line
     if (!link_up) begin
