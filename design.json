@@ -121,7 +121,8 @@
       "+test=registers",
       "+test=gating_link",
       "+test=gating_software",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=replay_merge"
     ]
   },
   "spec": "doc/plan.rst",

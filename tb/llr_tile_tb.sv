@@ -2807,6 +2807,128 @@ module llr_tile_tb;
     end
   endtask
 
+  // directed replay and flow-control cases on port 0
+
+  bit record_xbar_sops;
+  real xbar_sop_ns[$];
+  always @(posedge core_clk) begin
+    if (record_xbar_sops && core_rst_n && xbar_tx_valid[0] && xbar_tx_ready[0] && xbar_tx_sop[0]) begin
+      xbar_sop_ns.push_back($realtime);
+    end
+  end
+
+  task automatic start_port(int p);
+    real took;
+    link_up = 4'hF;
+    release_resets();
+    enable_port(p, 1'b1);
+    wait_active(p, 4000.0, took);
+  endtask
+
+  function automatic int sops_taken(int p);
+    return source_packets[p] + ((source_busy[p] && source_words_accepted[p] > 0) ? 1 : 0);
+  endfunction
+
+  // the switch core hands over exactly count packets, then stops
+  task automatic take_packets(int p, int count);
+    int base = sops_taken(p);
+    real start = $realtime;
+    source_enable[p] = 1'b1;
+    while (sops_taken(p) - base < count && $realtime - start < 5000.0) @(negedge core_clk);
+    source_enable[p] = 1'b0;
+    while (source_busy[p] && $realtime - start < 6000.0) @(negedge core_clk);
+    if (sops_taken(p) - base != count) begin
+      fail($sformatf("port %0d switch core handed over %0d packets, %0d wanted", p, sops_taken(p) - base, count));
+    end
+  endtask
+
+  task automatic wait_tx_packets(int p, int count, real timeout_ns);
+    real start = $realtime;
+    while (tx_sequence[p].size() < count && $realtime - start < timeout_ns) #1.0;
+  endtask
+
+  function automatic word_t nak_word(logic [11:0] seq);
+    return seal_control(control_word(TYPE_NAK, 12'd0, seq, 1'b0));
+  endfunction
+
+  function automatic string relative_list(logic [11:0] seen[$], logic [11:0] base, int limit = 16);
+    string text = "";
+    foreach (seen[i]) begin
+      if (i == limit) return {text, " ..."};
+      text = {text, $sformatf(" %0d", int'(12'(seen[i] - base)))};
+    end
+    return text;
+  endfunction
+
+  // A NAK for later during the replay from first. The replay runs on from
+  // first for as long as it does, and unless that run reached newest, every
+  // packet from later through newest follows it in order.
+  function automatic void judge_merge(logic [11:0] first, logic [11:0] later, logic [11:0] newest, int delay);
+    logic [11:0] seen[$] = tx_sequence[0];
+    int run = 0;
+    int due;
+    while (run < seen.size() && seen[run] == first + 12'(run)) run++;
+    if (run > 0 && seen[run - 1] == newest && run == seen.size()) begin
+      return;
+    end
+    due = int'(12'(newest - later)) + 1;
+    for (int i = 0; i < due; i++) begin
+      if (run + i >= seen.size() || seen[run + i] != later + 12'(i)) begin
+        fail($sformatf("port 0 nak for %0d arriving %0d pcs cycles after the nak for 0, during its replay: packets sent%s, %0d missing from the replay",
+                       int'(12'(later - first)), delay, relative_list(seen, first), int'(12'(later - first + 12'(i)))));
+        return;
+      end
+    end
+    if (run + due != seen.size()) begin
+      fail($sformatf("port 0 nak for %0d arriving %0d pcs cycles after the nak for 0: packets sent%s, more than the replay",
+                     int'(12'(later - first)), delay, relative_list(seen, first)));
+    end
+  endfunction
+
+  // Packets 0 to 15 wait unacknowledged. A NAK for 0 starts a replay, and a
+  // NAK for 12 arrives while it runs, swept over 24 pcs cycles so that it
+  // meets each replay packet boundary.
+  task automatic test_replay_merge();
+    logic [11:0] first;
+    logic [11:0] newest;
+    partner[0].send_data = 1'b0;
+    partner[0].ack_interval_ns = 1.0e6;
+    partner[0].ack_duplicates = 1'b0;
+    start_port(0);
+    #500.0;
+    record_tx[0] = 1'b1;
+    for (int delay = 10; delay < 34; delay++) begin
+      tx_sequence[0].delete();
+      take_packets(0, 16);
+      wait_tx_packets(0, 16, 1000.0);
+      if (tx_sequence[0].size() != 16) begin
+        fail($sformatf("port 0 sent %0d of 16 packets", tx_sequence[0].size()));
+        break;
+      end
+      first = tx_sequence[0][0];
+      newest = tx_sequence[0][15];
+      #100.0;
+
+      tx_sequence[0].delete();
+      pcs_falling_edge(0);
+      injected[0].push_back(nak_word(first));
+      repeat (delay) pcs_falling_edge(0);
+      injected[0].push_back(nak_word(first + 12'd12));
+      #600.0;
+      judge_merge(first, first + 12'd12, newest, delay);
+
+      injected[0].push_back(seal_control(control_word(TYPE_ACK, 12'd0, newest, 1'b1)));
+      wait_table_empty(0, 2000.0);
+    end
+    record_tx[0] = 1'b0;
+    partner[0].ack_interval_ns = 30.0;
+    partner[0].ack_duplicates = 1'b1;
+    start_traffic(0, 8);
+    #1000.0;
+    drain_and_check(4'h1, 3000.0);
+    check_replay_causes(0);
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -2825,6 +2947,7 @@ module llr_tile_tb;
       "gating_link":     test_gating(1'b0);
       "gating_software": test_gating(1'b1);
       "model_cases":     test_model_cases();
+      "replay_merge":    test_replay_merge();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
