@@ -122,7 +122,8 @@
       "+test=gating_link",
       "+test=gating_software",
       "+test=model_cases",
-      "+test=replay_merge"
+      "+test=replay_merge",
+      "+test=replay_boundary"
     ]
   },
   "spec": "doc/plan.rst",

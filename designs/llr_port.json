@@ -81,7 +81,8 @@
       "+test=registers",
       "+test=gating_link",
       "+test=gating_software",
-      "+test=model_cases"
+      "+test=model_cases",
+      "+test=replay_boundary"
     ],
     "instance": "dut.u_port0"
   },

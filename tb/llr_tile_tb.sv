@@ -2929,6 +2929,131 @@ module llr_tile_tb;
     check_replay_causes(0);
   endtask
 
+  // From the NAK for first on: new packets only before the replay or after
+  // it, and the replay from first through the newest packet unbroken.
+  function automatic void judge_boundary(logic [11:0] first, logic [11:0] newest, int round);
+    logic [11:0] seen[$] = tx_sequence[0];
+    logic [11:0] highest = newest;
+    logic [11:0] next;
+    logic [11:0] last;
+    bit started;
+    bit running;
+    string text = $sformatf("port 0 round %0d, packets sent from the nak on:%s", round, relative_list(seen, first, 10));
+    foreach (seen[i]) begin
+      if (seq_before(highest, seen[i])) begin
+        if (running) begin
+          fail($sformatf("%s, new packet %0d inside the replay of 0 to %0d", text, int'(12'(seen[i] - first)),
+                         int'(12'(last - first))));
+          return;
+        end
+        if (seen[i] != highest + 12'd1) begin
+          fail($sformatf("%s, new packet %0d after %0d", text, int'(12'(seen[i] - first)), int'(12'(highest - first))));
+          return;
+        end
+        highest = seen[i];
+      end else if (!started) begin
+        if (seen[i] != first) begin
+          fail($sformatf("%s, replay began at %0d", text, int'(12'(seen[i] - first))));
+          return;
+        end
+        started = 1'b1;
+        last = highest;
+        running = seen[i] != last;
+        next = seen[i] + 12'd1;
+      end else if (running && seen[i] == next) begin
+        running = next != last;
+        next++;
+      end else begin
+        fail($sformatf("%s, packet %0d sent again outside the replay", text, int'(12'(seen[i] - first))));
+        return;
+      end
+    end
+    if (!started || running) begin
+      fail($sformatf("port 0 round %0d: replay from the nak %s, packets sent:%s", round,
+                     started ? "unfinished" : "never sent", relative_list(seen, first)));
+    end
+  endfunction
+
+  // Each round starts with an INIT exchange, after which a replay is decided
+  // one cycle sooner, and six packets, of which packet 0 is lost on the line,
+  // so the far end NAKs it. The switch core is enabled from 2.5 ns before the
+  // NAK's arrival at the pcs_rx pins to 0.25 ns after it, in steps of
+  // 0.25 ns, so that sops pass the pins between the arrival and the replay
+  // decision. The NAK reaches the pins 120 pcs cycles after the far end sends
+  // it. Packets are 2 words long, because the store write of a longer packet
+  // 6 still holds the decision back in the one cycle that matters.
+  task automatic test_replay_boundary();
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [11:0] first;
+    logic [11:0] newest;
+    int naks_before;
+    int arrivals;
+    real arrival;
+    real start;
+    real took;
+    partner[0].send_data = 1'b0;
+    source_length[0] = 2;
+    start_port(0);
+    for (int round = 0; round < 12; round++) begin
+      if (round > 0) begin
+        wait_table_empty(0, 3000.0);
+        pcs_falling_edge(0);
+        link_up[0] = 1'b0;
+        wait_gate(0, 1'b0, 3000.0);
+        pcs_falling_edge(0);
+        link_up[0] = 1'b1;
+        wait_active(0, 3000.0, took);
+      end
+      #200.0;
+      register_read(port_status(0, REPLAYS), replays_before);
+      naks_before = partner[0].naks_sent;
+      arrivals = rx_nak_ns[0].size();
+      tx_sequence[0].delete();
+      record_tx[0] = 1'b1;
+      faults[0].out_drop_data_packets = 1;
+      take_packets(0, 6);
+
+      start = $realtime;
+      while (partner[0].naks_sent == naks_before && $realtime - start < 2000.0) pcs_falling_edge(0);
+      if (partner[0].naks_sent == naks_before || tx_sequence[0].size() != 6) begin
+        fail($sformatf("port 0 round %0d: %0d packets sent and no nak from the far end", round, tx_sequence[0].size()));
+        break;
+      end
+      first = tx_sequence[0][0];
+      newest = tx_sequence[0][5];
+      repeat (117) pcs_falling_edge(0);
+      #(0.5 + 0.25 * real'(round));
+      tx_sequence[0].delete();
+      xbar_sop_ns.delete();
+      record_xbar_sops = 1'b1;
+      source_enable[0] = 1'b1;
+      #150.0;
+      source_enable[0] = 1'b0;
+      while (source_busy[0]) #1.0;
+      #100.0;
+      record_tx[0] = 1'b0;
+      record_xbar_sops = 1'b0;
+      if (rx_nak_ns[0].size() == arrivals || xbar_sop_ns.size() < 2) begin
+        fail($sformatf("port 0 round %0d: no NAK arrived or fewer than two sops taken", round));
+        break;
+      end
+      arrival = rx_nak_ns[0][arrivals];
+      $display("port 0 round %0d: sops taken %0.1f and %0.1f core cycles after the NAK's arrival, packets sent from then on:%s",
+               round, (xbar_sop_ns[0] - arrival) / core_period_ns, (xbar_sop_ns[1] - arrival) / core_period_ns,
+               relative_list(tx_sequence[0], first));
+      judge_boundary(first, newest, round);
+
+      #400.0;
+      register_read(port_status(0, REPLAYS), replays_after);
+      if (partner[0].naks_sent - naks_before != 1 || replays_after - replays_before != 1) begin
+        fail($sformatf("port 0 round %0d: far end sent %0d NAKs and the port started %0d replays for one lost packet",
+                       round, partner[0].naks_sent - naks_before, replays_after - replays_before));
+      end
+    end
+    drain_and_check(4'h1, 3000.0);
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -2948,6 +3073,7 @@ module llr_tile_tb;
       "gating_software": test_gating(1'b1);
       "model_cases":     test_model_cases();
       "replay_merge":    test_replay_merge();
+      "replay_boundary": test_replay_boundary();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
