@@ -123,7 +123,8 @@
       "+test=gating_software",
       "+test=model_cases",
       "+test=replay_merge",
-      "+test=replay_boundary"
+      "+test=replay_boundary",
+      "+test=resync_replay"
     ]
   },
   "spec": "doc/plan.rst",

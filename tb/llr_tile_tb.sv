@@ -3054,6 +3054,91 @@ module llr_tile_tb;
     drain_and_check(4'h1, 3000.0);
   endtask
 
+  // The link drops in traffic with packets on the line and a sop waiting at
+  // xbar_tx. The resync must replay from the far end's expected number
+  // before any new packet, and take no sop until that replay has begun.
+  task automatic test_resync_replay();
+    logic [31:0] replays_before;
+    logic [31:0] replays_after;
+    logic [11:0] resume;
+    logic [11:0] highest;
+    logic [11:0] seen[$];
+    int naks_before;
+    int answers;
+    int taken;
+    real took;
+    real answered;
+    real replayed;
+    start_port(0);
+    start_traffic(0, 8);
+    #2000.0;
+    register_read(port_status(0, REPLAYS), replays_before);
+    naks_before = partner[0].naks_sent;
+    tx_sequence[0].delete();
+    record_tx[0] = 1'b1;
+    #300.0;
+
+    pcs_falling_edge(0);
+    link_up[0] = 1'b0;
+    wait_gate(0, 1'b0, 3000.0);
+    #200.0;
+    highest = tx_sequence[0][tx_sequence[0].size() - 1];
+    resume = partner[0].expected;
+    $display("port 0 link down with packets %0d to %0d lost on the line", resume, highest);
+    if (!seq_before(resume, highest) || !source_busy[0]) begin
+      fail($sformatf("port 0 link drop: far end expects %0d, last sent %0d, sop waiting %0d", resume, highest,
+                     source_busy[0]));
+    end
+
+    tx_sequence[0].delete();
+    tx_sequence_ns[0].delete();
+    xbar_sop_ns.delete();
+    answers = rx_init_ack_ns[0].size();
+    record_xbar_sops = 1'b1;
+    pcs_falling_edge(0);
+    link_up[0] = 1'b1;
+    wait_active(0, 3000.0, took);
+    wait_tx_packets(0, 40, 2000.0);
+    record_xbar_sops = 1'b0;
+    record_tx[0] = 1'b0;
+    seen = tx_sequence[0];
+
+    if (seen.size() < 40 || rx_init_ack_ns[0].size() == answers) begin
+      fail($sformatf("port 0 sent %0d packets after the link returned", seen.size()));
+    end else begin
+      foreach (seen[i]) begin
+        if (i < 40 && seen[i] != resume + 12'(i)) begin
+          fail($sformatf("port 0 after the resync: packets%s left, replay from %0d due (last sent before the drop %0d)",
+                         relative_list(seen, 12'd0, i < 4 ? 5 : i + 1), resume, highest));
+          break;
+        end
+      end
+
+      // sops taken from the far end's INIT_ACK to the first replayed word
+      answered = rx_init_ack_ns[0][answers];
+      replayed = -1.0;
+      foreach (seen[i]) begin
+        if (replayed < 0.0 && seen[i] == resume) replayed = tx_sequence_ns[0][i];
+      end
+      taken = 0;
+      foreach (xbar_sop_ns[i]) begin
+        if (xbar_sop_ns[i] >= answered && (replayed < 0.0 || xbar_sop_ns[i] < replayed)) taken++;
+      end
+      if (replayed < 0.0 || taken != 0) begin
+        fail($sformatf("port 0 took %0d sops at xbar_tx between the INIT_ACK's arrival and the replay from %0d%s",
+                       taken, resume, replayed < 0.0 ? ", which never left" : ""));
+      end
+    end
+
+    #1500.0;
+    register_read(port_status(0, REPLAYS), replays_after);
+    if (partner[0].naks_sent != naks_before || replays_after - replays_before != 1) begin
+      fail($sformatf("port 0 resync: far end sent %0d NAKs and the port started %0d replays, one replay expected",
+                     partner[0].naks_sent - naks_before, replays_after - replays_before));
+    end
+    drain_and_check(4'h1, 4000.0);
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -3074,6 +3159,7 @@ module llr_tile_tb;
       "model_cases":     test_model_cases();
       "replay_merge":    test_replay_merge();
       "replay_boundary": test_replay_boundary();
+      "resync_replay":   test_resync_replay();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
