@@ -124,7 +124,8 @@
       "+test=model_cases",
       "+test=replay_merge",
       "+test=replay_boundary",
-      "+test=resync_replay"
+      "+test=resync_replay",
+      "+test=credit_one_way"
     ]
   },
   "spec": "doc/plan.rst",

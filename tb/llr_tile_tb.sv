@@ -3139,6 +3139,83 @@ module llr_tile_tb;
     drain_and_check(4'h1, 4000.0);
   endtask
 
+  // A NAK word from the far end takes a bit error that turns it into a DATA
+  // header with a bad header check. The port NAKs, but the far end has
+  // nothing to send, so the NAK stays outstanding. Its FC words must still
+  // refresh the transmit credit for one-way traffic.
+  task automatic test_credit_one_way();
+    word_t bad;
+    logic [31:0] rdata;
+    int sent_before;
+    int naks_before;
+    int fc_before;
+    int checked_before;
+    int taken_before;
+    int delivered_before;
+    real start;
+    for (int v = 0; v < 8; v++) begin
+      partner[0].vl_size[v] = 64;
+    end
+    partner[0].send_data = 1'b0;
+    partner[0].fc_period_ns = 500.0;
+    source_vl15[0] = 1'b0;
+    source_vl_mask[0] = 8'hFF;
+    source_length[0] = 8;
+    start_port(0);
+    #500.0;
+
+    sent_before = partner[0].sent_count;
+    delivered_before = sink_good[0];
+    partner[0].packet_length = 8;
+    partner[0].send_data = 1'b1;
+    while (partner[0].sent_count - sent_before < 6) #1.0;
+    partner[0].send_data = 1'b0;
+    start = $realtime;
+    while ((sink_good[0] - delivered_before < 6 || partner[0].unacked.size() != 0) && $realtime - start < 2000.0) #10.0;
+    if (sink_good[0] - delivered_before != 6 || partner[0].unacked.size() != 0) begin
+      fail($sformatf("port 0 delivered %0d of the far end's 6 packets, %0d unacknowledged", sink_good[0] - delivered_before,
+                     partner[0].unacked.size()));
+    end
+
+    bad = nak_word(partner[0].expected);
+    bad[253] = ~bad[253];
+    if (word_type(bad) != TYPE_DATA || header_check(bad) == bad[207:200]) begin
+      fail("corrupted NAK word is not a DATA header with a bad header check");
+    end
+    naks_before = tx_nak_ns[0].size();
+    injected[0].push_back(bad);
+    #300.0;
+    if (tx_nak_ns[0].size() == naks_before) begin
+      fail("port 0 sent no NAK after a DATA header with a bad header check");
+    end
+
+    fc_before = rx_fc_words[0];
+    checked_before = tx_checked[0];
+    taken_before = sops_taken(0);
+    start = $realtime;
+    source_enable[0] = 1'b1;
+    while (sops_taken(0) - taken_before < 200 && $realtime - start < 8000.0) @(negedge core_clk);
+    source_enable[0] = 1'b0;
+    while (tx_checked[0] - checked_before < sops_taken(0) - taken_before && $realtime - start < 9000.0) #50.0;
+    if (tx_checked[0] - checked_before < 200) begin
+      fail($sformatf("port 0 far end accepted %0d of 200 one-way packets in %0.0f ns, %0d FC words arrived after the bad header, xbar_tx_credit 0x%02h",
+                     tx_checked[0] - checked_before, $realtime - start, rx_fc_words[0] - fc_before,
+                     xbar_tx_credit[0]));
+    end
+    for (int v = 0; v < 8; v++) begin
+      register_read(port_status(0, TX_CREDIT + 10'(4 * v)), rdata);
+      if (rdata[27:16] != 12'(tx_blocks[0][v])) begin
+        fail($sformatf("port 0 VL%0d FCTBS %0d, blocks accepted at the far end %0d", v, rdata[27:16],
+                       tx_blocks[0][v] % 4096));
+      end
+    end
+
+    // a packet from the far end clears the NAK, and the rest drains
+    partner[0].send_data = 1'b1;
+    #300.0;
+    drain_and_check(4'h1, 8000.0);
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -3160,6 +3237,7 @@ module llr_tile_tb;
       "replay_merge":    test_replay_merge();
       "replay_boundary": test_replay_boundary();
       "resync_replay":   test_resync_replay();
+      "credit_one_way":  test_credit_one_way();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
