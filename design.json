@@ -125,7 +125,8 @@
       "+test=replay_merge",
       "+test=replay_boundary",
       "+test=resync_replay",
-      "+test=credit_one_way"
+      "+test=credit_one_way",
+      "+test=init_order"
     ]
   },
   "spec": "doc/plan.rst",

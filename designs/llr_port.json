@@ -82,7 +82,8 @@
       "+test=gating_link",
       "+test=gating_software",
       "+test=model_cases",
-      "+test=replay_boundary"
+      "+test=replay_boundary",
+      "+test=init_order"
     ],
     "instance": "dut.u_port0"
   },

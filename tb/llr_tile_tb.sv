@@ -238,6 +238,10 @@ module llr_tile_tb;
     .reg_error(reg_error)
   );
 
+  // INIT order after pcs resets, armed by its own test
+  bit init_order_watch;
+  int early_init_acks[4];
+
   // switch core and far end of each port
   for (genvar p = 0; p < 4; p++) begin : port
     llr_xbar_source #(.PORT(p)) u_source (
@@ -295,6 +299,57 @@ module llr_tile_tb;
         end
       end else begin
         pcs_reset_cycles = 0;
+      end
+    end
+
+    // After a pcs reset the port may complete its episode only on an
+    // INIT_ACK sampled at pcs_rx at a later edge than the one at which its
+    // INIT left pcs_tx. The FC word that follows every completion, and any
+    // sop taken at xbar_tx, show that it has completed.
+    longint order_edge;
+    longint order_init_edge;
+    bit     order_armed;
+    bit     order_answered;
+    real    order_init_ns;
+    real    order_early_ns;
+    always @(posedge pcs_clk[p]) begin
+      int kind;
+      order_edge++;
+      if (!pcs_rst_n[p]) begin
+        order_armed = init_order_watch;
+        order_init_edge = -1;
+        order_answered = 1'b0;
+        order_early_ns = -1.0;
+      end else if (order_armed) begin
+        if (pcs_rx_valid[p] && pcs_rx_sop[p] && word_type(pcs_rx_data[p]) == TYPE_INIT_ACK) begin
+          if (order_init_edge < 0) begin
+            order_early_ns = $realtime;
+            early_init_acks[p]++;
+          end else begin
+            order_answered = 1'b1;
+          end
+        end
+        if (pcs_tx_valid[p] && pcs_tx_ready[p] && pcs_tx_sop[p]) begin
+          kind = word_type(pcs_tx_data[p]);
+          if (kind == TYPE_INIT && order_init_edge < 0) begin
+            order_init_edge = order_edge;
+            order_init_ns = $realtime;
+          end else if ((kind == TYPE_FC || kind == TYPE_DATA) && !order_answered) begin
+            fail($sformatf("port %0d sent a word of type %0d after a pcs reset with no INIT_ACK received after its INIT (%s, INIT_ACK before it at %0.1f ns)",
+                           p, kind, order_init_edge < 0 ? "no INIT yet" : $sformatf("INIT at %0.1f ns", order_init_ns),
+                           order_early_ns));
+            order_answered = 1'b1;
+          end
+        end
+      end
+    end
+
+    always @(posedge core_clk) begin
+      if (order_armed && pcs_rst_n[p] && !order_answered && xbar_tx_valid[p] && xbar_tx_ready[p] && xbar_tx_sop[p]) begin
+        fail($sformatf("port %0d took a sop at xbar_tx after a pcs reset with no INIT_ACK received after its INIT (%s, INIT_ACK before it at %0.1f ns)",
+                       p, order_init_edge < 0 ? "no INIT yet" : $sformatf("INIT at %0.1f ns", order_init_ns),
+                       order_early_ns));
+        order_answered = 1'b1;
       end
     end
   end
@@ -3216,6 +3271,58 @@ module llr_tile_tb;
     drain_and_check(4'h1, 8000.0);
   endtask
 
+  // pcs reset pulses on a short line
+
+  // The line is 16 pcs cycles each way, so the far end's INIT_ACK arrives
+  // some 40 ns after the INIT that it answers. Each port gets 40 pulses of
+  // 9 to 12 cycles low, one every 33 to 49 cycles, and the answer to the
+  // INIT of one episode often lands in the next one, before its INIT leaves.
+  task automatic test_init_order();
+    int lows[4][$];
+    int gaps[4][$];
+    int rng;
+    int early;
+    real took;
+
+    line_delay_cycles = 16;
+    for (int p = 0; p < 4; p++) begin
+      partner[p].full_init = 1'b1;
+    end
+    start_all(8);
+    wait_all_active(4000.0);
+    #1000.0;
+
+    for (int p = 0; p < 4; p++) begin
+      rng = 77 + 13 * p;
+      for (int k = 0; k < 40; k++) begin
+        rng = rng * 1103515245 + 12345;
+        lows[p].push_back(9 + ((rng >>> 8) & 32'h7FFF) % 4);
+        rng = rng * 1103515245 + 12345;
+        gaps[p].push_back(33 + ((rng >>> 8) & 32'h7FFF) % 17 - lows[p][k]);
+      end
+    end
+    init_order_watch = 1'b1;
+    fork
+      reset_series(0, lows[0], gaps[0]);
+      reset_series(1, lows[1], gaps[1]);
+      reset_series(2, lows[2], gaps[2]);
+      reset_series(3, lows[3], gaps[3]);
+    join
+
+    for (int p = 0; p < 4; p++) begin
+      wait_active(p, 3000.0, took);
+    end
+    #1500.0;
+    init_order_watch = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      $display("port %0d: %0d INIT_ACK words arrived after a pcs reset and before the INIT of the episode", p,
+               early_init_acks[p]);
+      early += early_init_acks[p];
+    end
+    if (early == 0) fail("no INIT_ACK arrived ahead of an INIT, the pulses missed the case");
+    drain_and_check(4'hF, 4000.0);
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -3238,6 +3345,7 @@ module llr_tile_tb;
       "replay_boundary": test_replay_boundary();
       "resync_replay":   test_resync_replay();
       "credit_one_way":  test_credit_one_way();
+      "init_order":      test_init_order();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
