@@ -126,7 +126,9 @@
       "+test=replay_boundary",
       "+test=resync_replay",
       "+test=credit_one_way",
-      "+test=init_order"
+      "+test=init_order",
+      "+test=init_order",
+      "+test=access_reset"
     ]
   },
   "spec": "doc/plan.rst",

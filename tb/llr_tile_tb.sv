@@ -3323,6 +3323,85 @@ module llr_tile_tb;
     drain_and_check(4'hF, 4000.0);
   endtask
 
+  // register accesses cut by a core reset
+
+  real reg_ack_rise_ns;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rise_ns = $realtime;
+  end
+
+  // A read of TIMERS 0 or a write of PERIODS 0, with core_rst_n low from 0
+  // to 5 cfg_clk edges after E0, for 4 to 30 core cycles. An access answered
+  // before the reset keeps its answer. Any other access is performed again
+  // after the release, or a read shows the answer given before the reset.
+  task automatic test_access_reset();
+    localparam logic [15:0] TIMERS0 = 16'h0108;
+    localparam logic [15:0] PERIODS0 = 16'h010C;
+    int lengths[4] = '{4, 9, 17, 30};
+    logic [31:0] rdata;
+    logic [31:0] periods;
+    bit error;
+    bit answered;
+    real reset_ns;
+    real delay;
+    int step;
+    int cut[2];
+    string name;
+
+    release_resets();
+    for (int kind = 0; kind < 2; kind++) begin
+      bit write = 1'(kind);
+      for (int edges = 0; edges <= 5; edges++) begin
+        foreach (lengths[n]) begin
+          register_write(TIMERS0, 32'h0030_0200);
+          reg_ack_rise_ns = 1.0e9;
+          reset_ns = 1.0e9;
+          delay = 0.3 + 0.61 * real'(step % 7);
+          step++;
+          @(negedge cfg_clk);
+          fork
+            reg_access(write, write ? PERIODS0 : TIMERS0, 32'h0011_0022, rdata, error, 1'b1);
+            begin
+              @(posedge cfg_clk);
+              repeat (edges) @(posedge cfg_clk);
+              #(delay);
+              core_rst_n = 1'b0;
+              reset_ns = $realtime;
+              repeat (lengths[n]) @(negedge core_clk);
+              core_rst_n = 1'b1;
+            end
+          join
+          answered = reg_ack_rise_ns < reset_ns;
+          cut[kind] += answered ? 0 : 1;
+          name = $sformatf("core_rst_n low %0.2f ns after E%0d for %0d cycles", delay, edges, lengths[n]);
+          if (write) begin
+            name = {"write of PERIODS 0, ", name};
+          end else begin
+            name = {"read of TIMERS 0, ", name};
+          end
+          if (answered) begin
+            name = {name, ", reg_ack before the reset"};
+          end else begin
+            name = {name, ", reg_ack after it"};
+          end
+          if (error) fail($sformatf("%s: reg_error", name));
+          if (write) begin
+            register_read(PERIODS0, periods);
+            if ((periods & 32'h00FF_0FFF) != (answered ? 32'h0020_0043 : 32'h0011_0022)) begin
+              fail($sformatf("%s: PERIODS 0 reads 0x%08h", name, periods));
+            end
+          end else if (answered ? rdata != 32'h0030_0200 : !(rdata inside {32'h0030_0200, 32'h0040_0100})) begin
+            fail($sformatf("%s: data 0x%08h", name, rdata));
+          end
+        end
+      end
+    end
+    $display("accesses cut by a core reset: %0d of 24 reads, %0d of 24 writes", cut[0], cut[1]);
+    if (cut[0] == 0 || cut[1] == 0) fail("the core reset sweep cut no read or no write");
+    expect_read(ID, 32'hFFFF_FFFF, 32'h4C4C5231);
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -3346,6 +3425,7 @@ module llr_tile_tb;
       "resync_replay":   test_resync_replay();
       "credit_one_way":  test_credit_one_way();
       "init_order":      test_init_order();
+      "access_reset":    test_access_reset();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
