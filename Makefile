@@ -45,6 +45,7 @@ help:
 	@echo "handoff-reports             trunk, enable, clock and IR reports of the last make signoff into views/reports"
 	@echo "model                       protocol models"
 	@echo "bench-status                status counters across bit 26 in the simulator"
+	@echo "bench-fifo                  clock-crossing fifo resets with skewed synchronizers in the simulator"
 	@echo "own-checks                  flat timing, clocks, SLVT share, outline and reset simulation"
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
@@ -135,6 +136,19 @@ bench-status:
 	$(call simulate,$(STATUS_BENCH)/files.f,llr_port_status_tb,1,$(STATUS_BENCH)/sim.log)
 	grep -E 'CHECK FAILED|^BENCH' $(STATUS_BENCH)/sim.log
 	tail -n 1 $(STATUS_BENCH)/sim.log | grep -qx 'BENCH PASS'
+
+# Unit resets of the clock-crossing fifo. The synchronizer is replaced by a
+# testbench stand-in that can take chosen bits one destination edge late,
+# which an RTL run of the tile, with ideal synchronizers, never does.
+FIFO_BENCH := $(BUILD)/fifo_bench
+
+.PHONY: bench-fifo
+bench-fifo:
+	mkdir -p $(FIFO_BENCH)
+	printf '%s\n' tb/llr_sync_skewed.sv rtl/llr_port_cdc_fifo.sv tb/llr_port_cdc_fifo_tb.sv > $(FIFO_BENCH)/files.f
+	$(call simulate,$(FIFO_BENCH)/files.f,llr_port_cdc_fifo_tb,1,$(FIFO_BENCH)/sim.log)
+	grep -E 'CHECK FAILED|resets, |^BENCH' $(FIFO_BENCH)/sim.log
+	tail -n 1 $(FIFO_BENCH)/sim.log | grep -qx 'BENCH PASS'
 
 signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
 

@@ -29,6 +29,9 @@ step function make -j 2 signoff-bench-port signoff-bench-tile
 # status counters across bit 26
 step status-counters make bench-status
 
+# clock-crossing fifo resets with skewed synchronizers
+step fifo-resets make bench-fifo
+
 # partition flow through global placement, then equivalence and constraints
 step synth-port make synth-port
 step place-port make place-partition
