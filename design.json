@@ -127,7 +127,6 @@
       "+test=resync_replay",
       "+test=credit_one_way",
       "+test=init_order",
-      "+test=init_order",
       "+test=access_reset"
     ]
   },
