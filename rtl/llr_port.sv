@@ -93,6 +93,7 @@ module llr_port #(
   logic        init_pending;
   logic        init_ack_pending;
   logic        init_sent_episode;
+  logic [2:0]  episode;
   logic        init_sent;
   logic        init_ack_sent;
   logic        set_tx_next;
@@ -106,19 +107,21 @@ module llr_port #(
 
   // clock-crossing fifos
   logic         rx_write_valid;
-  logic [258:0] rx_write_data;
+  logic [262:0] rx_write_data;
   logic         rx_write_full;
   logic         rx_read_pop;
   logic         rx_read_empty;
-  logic [258:0] rx_read_data;
+  logic [262:0] rx_read_data;
   logic         rx_core_busy;
   logic         tx_write_valid;
-  logic [257:0] tx_write_data;
+  logic [260:0] tx_write_data;
+  logic [257:0] tx_word;
   logic [3:0]   tx_write_count;
   logic         tx_core_busy;
+  logic         tx_pcs_busy;
   logic         tx_read_pop;
   logic         tx_read_empty;
-  logic [257:0] tx_read_data;
+  logic [260:0] tx_read_data;
 
   // receive path
   logic         deliver_valid;
@@ -203,6 +206,8 @@ module llr_port #(
   logic         replay_in_packet;
   logic         replay_go;
   logic         replay_active;
+  logic         replay_blocking;
+  logic         sop_taken;
   logic         space_ok;
   logic         read_valid;
   logic [9:0]   read_address;
@@ -250,13 +255,14 @@ module llr_port #(
     .rx_write_full (rx_write_full),
     .tx_read_empty (tx_read_empty),
     .tx_read_data  (tx_read_data),
-    .tx_read_pop   (tx_read_pop)
+    .tx_read_pop   (tx_read_pop),
+    .tx_clear      (tx_pcs_busy)
   );
 
   // each fifo leaves the status of its pcs side open
   /* verilator lint_off PINCONNECTEMPTY */
   llr_port_cdc_fifo #(
-    .WIDTH(259)
+    .WIDTH(263)
   ) u_rx_fifo (
     .write_clk  (pcs_clk),
     .write_rst_n(pcs_rst_n),
@@ -274,7 +280,7 @@ module llr_port #(
   );
 
   llr_port_cdc_fifo #(
-    .WIDTH(258)
+    .WIDTH(261)
   ) u_tx_fifo (
     .write_clk  (core_clk),
     .write_rst_n(core_rst_n),
@@ -288,11 +294,12 @@ module llr_port #(
     .read_pop   (tx_read_pop),
     .read_empty (tx_read_empty),
     .read_data  (tx_read_data),
-    .read_busy  ()
+    .read_busy  (tx_pcs_busy)
   );
   /* verilator lint_on PINCONNECTEMPTY */
 
   assign fifo_busy = rx_core_busy | tx_core_busy;
+  assign tx_write_data = {episode, tx_word};
 
   llr_port_rx_check u_rx_check (
     .clk               (core_clk),
@@ -300,6 +307,7 @@ module llr_port #(
     .link_state        (link_state),
     .kept              (kept),
     .init_sent_episode (init_sent_episode),
+    .episode           (episode),
     .cfg_nak_timeout   (cfg_nak_timeout),
     .fifo_empty        (rx_read_empty),
     .fifo_data         (rx_read_data),
@@ -395,7 +403,7 @@ module llr_port #(
     .xbar_tx_eop     (xbar_tx_eop),
     .xbar_tx_bytes   (xbar_tx_bytes),
     .xbar_tx_vl      (xbar_tx_vl),
-    .allow_new       (port_run & (link_state == llr_pkg::LINK_ACTIVE) & ~replay_active),
+    .allow_new       (port_run & (link_state == llr_pkg::LINK_ACTIVE) & ~replay_blocking),
     .transmit_words  (transmit_words),
     .check_vl        (check_vl),
     .check_blocks    (check_blocks),
@@ -411,6 +419,7 @@ module llr_port #(
     .head_bytes      (head_bytes),
     .head_vl         (head_vl),
     .head_pop        (head_pop),
+    .sop_taken       (sop_taken),
     .idle            (tx_input_idle)
   );
 
@@ -437,6 +446,8 @@ module llr_port #(
     .replay_want        (replay_want),
     .replay_ready       (replay_ready),
     .replay_in_packet   (replay_in_packet),
+    .replay_blocking    (replay_blocking),
+    .sop_taken          (sop_taken),
     .replay_go          (replay_go),
     .space_ok           (space_ok),
     .read_accept        (read_accept),
@@ -472,7 +483,7 @@ module llr_port #(
     .fifo_count         (tx_write_count),
     .transmit_words     (transmit_words),
     .fifo_write         (tx_write_valid),
-    .fifo_data          (tx_write_data),
+    .fifo_data          (tx_word),
     .count_tx_packet    (count_tx_packet),
     .count_nak_sent     (count_nak_sent),
     .count_ack_sent     (count_ack_sent),
@@ -539,6 +550,7 @@ module llr_port #(
     .replay_ready      (replay_ready),
     .replay_in_packet  (replay_in_packet),
     .replay_active     (replay_active),
+    .replay_blocking   (replay_blocking),
     .count_replay      (count_replay),
     .count_timeout     (count_timeout),
     .count_discarded   (count_discarded),
@@ -586,6 +598,7 @@ module llr_port #(
     .peer_kept        (peer_kept),
     .init_pending     (init_pending),
     .init_sent_episode(init_sent_episode),
+    .episode          (episode),
     .init_ack_pending (init_ack_pending),
     .init_sent        (init_sent),
     .init_ack_sent    (init_ack_sent),

@@ -119,8 +119,10 @@ module llr_port_cdc_fifo #(
   assign write_enable = write_valid & ~write_full;
   assign write_binary_next = write_binary + 4'd1;
 
+  // A pointer is cleared only from the hold, a cycle after the hold is
+  // launched, so the other side sees the hold no later than the jump to 0.
   always_ff @(posedge write_clk) begin
-    if (!write_rst_n || write_clear) begin
+    if (write_clear) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_enable) begin
@@ -149,7 +151,7 @@ module llr_port_cdc_fifo #(
   assign read_binary_next = read_binary + 4'd1;
 
   always_ff @(posedge read_clk) begin
-    if (!read_rst_n || read_clear) begin
+    if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_pop && !read_empty) begin

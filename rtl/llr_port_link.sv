@@ -20,6 +20,7 @@ module llr_port_link
 
   output logic        init_pending,
   output logic        init_sent_episode,
+  output logic [2:0]  episode,
   output logic        init_ack_pending,
   input  logic        init_sent,
   input  logic        init_ack_sent,
@@ -105,6 +106,16 @@ module llr_port_link
     end else if (!holdoff_done) begin
       holdoff_count <= holdoff_count + 11'd1;
       holdoff_done <= holdoff_count == 11'h7FF;
+    end
+  end
+
+  // episode number, sent with each word toward the pcs side, so that only an
+  // INIT_ACK that arrived after an INIT of this episode left the pins is obeyed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      episode <= 3'd0;
+    end else if (episode_start) begin
+      episode <= episode + 3'd1;
     end
   end
 

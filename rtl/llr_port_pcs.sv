@@ -17,12 +17,13 @@ module llr_port_pcs
   input  logic         pcs_tx_ready,
 
   output logic         rx_write_valid,
-  output logic [258:0] rx_write_data,
+  output logic [262:0] rx_write_data,
   input  logic         rx_write_full,
 
   input  logic         tx_read_empty,
-  input  logic [257:0] tx_read_data,
-  output logic         tx_read_pop
+  input  logic [260:0] tx_read_data,
+  output logic         tx_read_pop,
+  input  logic         tx_clear
 );
 
   // receive port registers
@@ -33,10 +34,18 @@ module llr_port_pcs
   logic         link_up;
   logic         dropping;
 
+  // each word takes the episode of the last INIT that left at an earlier edge
+  logic       init_left;
+  logic [2:0] init_left_episode;
+  logic       rx_init_left;
+  logic [2:0] rx_init_episode;
+
   always_ff @(posedge pcs_clk) begin
     rx_data <= pcs_rx_data;
     rx_sop <= pcs_rx_sop;
     rx_eop <= pcs_rx_eop;
+    rx_init_left <= init_left;
+    rx_init_episode <= init_left_episode;
   end
 
   always_ff @(posedge pcs_clk) begin
@@ -59,7 +68,7 @@ module llr_port_pcs
   logic header_ok;
 
   assign header_ok = crc8_header(rx_data[255:HCRC_COVER_LSB]) == rx_data[HCRC_MSB:HCRC_LSB];
-  assign rx_write_data = {header_ok, rx_data, rx_sop, rx_eop};
+  assign rx_write_data = {rx_init_left, rx_init_episode, header_ok, rx_data, rx_sop, rx_eop};
 
   always_ff @(posedge pcs_clk) begin
     if (!pcs_rst_n) begin
@@ -74,7 +83,9 @@ module llr_port_pcs
   end
 
   // transmit port registers, words are discarded while the link is down
-  logic take;
+  logic       take;
+  logic       tx_init;
+  logic [2:0] tx_episode;
 
   assign take = ~pcs_tx_valid | pcs_tx_ready;
   assign tx_read_pop = ~tx_read_empty & (take | ~link_up);
@@ -92,6 +103,24 @@ module llr_port_pcs
   always_ff @(posedge pcs_clk) begin
     if (take) begin
       pcs_tx_data <= tx_read_data[257:2];
+      tx_episode <= tx_read_data[260:258];
+    end
+  end
+
+  // INIT words leaving the pins
+  always_ff @(posedge pcs_clk) begin
+    if (!pcs_rst_n || tx_clear) begin
+      tx_init <= 1'b0;
+      init_left <= 1'b0;
+      init_left_episode <= 3'd0;
+    end else begin
+      if (take) begin
+        tx_init <= tx_read_data[1] & ~tx_read_empty & (tx_read_data[2+TYPE_MSB:2+TYPE_LSB] == TYPE_INIT);
+      end
+      if (pcs_tx_valid && pcs_tx_ready && tx_init) begin
+        init_left <= 1'b1;
+        init_left_episode <= tx_episode;
+      end
     end
   end
 

@@ -44,6 +44,7 @@ module llr_port_replay
   output logic [5:0]  table_count,
   output logic [9:0]  store_used,
   output logic        replay_active,
+  output logic        replay_blocking,
   output logic        count_replay,
   output logic        count_timeout,
   output logic [5:0]  count_discarded,
@@ -155,6 +156,11 @@ module llr_port_replay
   assign cursor_free = (cursor_after > freed) ? cursor_after - freed : 6'd0;
   assign timer_expired = timer >= {cfg_replay_timeout, 4'h0} - 16'd1;
 
+  // the restart branch below, taken at a packet boundary
+  logic restart_now;
+
+  assign restart_now = active & replaying & (restart | (replay_valid & replayed_already)) & (~replay_in_packet | packet_end);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       head <= '0;
@@ -200,7 +206,7 @@ module llr_port_replay
           count_timeout <= 1'b1;
         end else if (replaying) begin
           // a NAK for a packet already read restarts at the next boundary
-          if ((restart || (replay_valid && replayed_already)) && (!replay_in_packet || packet_end)) begin
+          if (restart_now) begin
             restart <= 1'b0;
             cursor <= 6'd0;
             count_replay <= 1'b1;
@@ -218,12 +224,13 @@ module llr_port_replay
     end
   end
 
-  // An ack can free the packet being read. The cursor then already points at
-  // the new oldest entry, so the end of that read must not move it again.
+  // An ack or a restart can move the cursor off the packet being read, also
+  // in the cycle in which that packet starts. The cursor then already points
+  // at the next entry to send, so the end of that read must not move it again.
   always_ff @(posedge clk) begin
     if (!rst_n || discard_event || !active || packet_end) begin
       reading_freed <= 1'b0;
-    end else if (replay_in_packet && free && cursor < freed) begin
+    end else if ((replay_in_packet || replay_go) && ((free && cursor < freed) || restart_now)) begin
       reading_freed <= 1'b1;
     end
   end
@@ -275,6 +282,9 @@ module llr_port_replay
 
   assign replay_want = replaying;
   assign replay_active = replaying | replay_in_packet;
+
+  // a request blocks new sops from its own cycle on, before replaying rises
+  assign replay_blocking = replay_event | replay_held | (active & ~replaying & timer_expired & (count != 6'd0)) | replaying | replay_in_packet;
 
   // reads of one packet, one per cycle once the first meets its slot
   logic [10:0] store_size;

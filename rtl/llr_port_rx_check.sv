@@ -7,11 +7,12 @@ module llr_port_rx_check
   input  logic [1:0]   link_state,
   input  logic         kept,
   input  logic         init_sent_episode,
+  input  logic [2:0]   episode,
   input  logic [11:0]  cfg_nak_timeout,
 
   // receive fifo, core side
   input  logic         fifo_empty,
-  input  logic [258:0] fifo_data,
+  input  logic [262:0] fifo_data,
   output logic         fifo_pop,
 
   // delivery queue
@@ -88,6 +89,7 @@ module llr_port_rx_check
   logic         word1_eop;
   logic [15:0]  word1_partial;
   logic         word1_header_ok;
+  logic         word1_after_init;
   logic [11:0]  word1_diff;
   logic [11:0]  word1_diff_late;
 
@@ -144,6 +146,8 @@ module llr_port_rx_check
   logic [255:0] fifo_word;
   logic         word0_header_ok;
   logic         word0_ack_ok;
+  logic         word0_init_left;
+  logic [2:0]   word0_init_episode;
 
   assign fifo_word = fifo_data[257:2];
 
@@ -153,6 +157,8 @@ module llr_port_rx_check
       word0_sop <= fifo_data[1];
       word0_eop <= fifo_data[0];
       word0_header_ok <= fifo_data[258];
+      word0_init_left <= fifo_data[262];
+      word0_init_episode <= fifo_data[261:259];
       word0_ack_ok <= fifo_data[258] & fifo_data[1] & (fifo_word[TYPE_MSB:TYPE_LSB] == TYPE_DATA) & fifo_word[ACK_VALID_BIT];
     end
   end
@@ -193,6 +199,7 @@ module llr_port_rx_check
     word1_eop <= word0_eop;
     word1_partial <= crc16_partial(crc_input);
     word1_header_ok <= word0_header_ok;
+    word1_after_init <= word0_init_left & (word0_init_episode == episode);
     word1_diff <= word0_seq - expected;
     word1_diff_late <= word0_seq + ~expected;
   end
@@ -300,7 +307,7 @@ module llr_port_rx_check
   logic init_ack_now;
 
   assign init_ack_now = control_good & (word_type == TYPE_INIT_ACK) & (link_state == LINK_INIT)
-                      & init_sent_episode;
+                      & init_sent_episode & word1_after_init;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -350,7 +357,7 @@ module llr_port_rx_check
   // events
   logic fc_fresh;
 
-  assign fc_fresh = (diff == 12'hFFF) & ~nak_outstanding;
+  assign fc_fresh = diff == 12'hFFF;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -31,6 +31,7 @@ module llr_port_tx_input
   output logic [3:0]   head_vl,
   input  logic         head_pop,
 
+  output logic         sop_taken,
   output logic         idle
 );
 
@@ -234,6 +235,8 @@ module llr_port_tx_input
       count_table_full <= sop_waiting & allow_new & settled & pace & space & credit_ok & ~store_room;
     end
   end
+
+  assign sop_taken = issue_pending | (pin_valid & pin_entry[10]);
 
   // a sop may still be taken in the first cycle of a drain
   assign idle = ~xbar_tx_ready & ~head_valid & buffer_empty & ~pin_valid & ~in_packet;

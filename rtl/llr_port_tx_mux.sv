@@ -30,6 +30,8 @@ module llr_port_tx_mux
   input  logic              replay_want,
   input  logic              replay_ready,
   input  logic              replay_in_packet,
+  input  logic              replay_blocking,
+  input  logic              sop_taken,
   output logic              replay_go,
   output logic              space_ok,
   input  logic              read_accept,
@@ -192,11 +194,12 @@ module llr_port_tx_mux
   assign pick_nak = control_ok & want_nak & ~want_init_ack & ~want_init;
   // A packet already taken at the pins goes ahead of a replay, FC and ACK
   // words, because its rest is on the way and must not stall at the pins.
-  // FC and ACK wait for the end of a replay, so they must not hold it back.
+  // The replay also waits for a sop still between the pins and the head.
+  // FC and ACK wait from the request to the end of a replay.
   assign pick_replay = boundary & active & ~flushing & replay_ready & ~want_init_ack & ~want_init & ~want_nak & ~stamp_store_pending
-                     & ~head_first;
-  assign pick_fc = control_ok & want_fc & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~head_first;
-  assign pick_ack = control_ok & want_ack & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~want_fc & ~head_first;
+                     & ~head_first & ~sop_taken;
+  assign pick_fc = control_ok & want_fc & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~replay_blocking & ~head_first;
+  assign pick_ack = control_ok & want_ack & ~want_init_ack & ~want_init & ~want_nak & ~replay_want & ~replay_blocking & ~want_fc & ~head_first;
   // A packet checked at the pins is issued whatever the credit and store
   // state by now. One caught by a drain goes into the store and the table
   // only, and one caught by INIT waits for ACTIVE.

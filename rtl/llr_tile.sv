@@ -385,6 +385,8 @@ module llr_tile (
   logic [31:0] answer_rdata;
   logic        answer_error;
 
+  logic core_alive;
+
   llr_tile_register_port u_register_port (
     .clk           (cfg_clk),
     .rst_n         (cfg_reset_n),
@@ -402,7 +404,8 @@ module llr_tile (
     .held_wdata    (held_wdata),
     .done_level    (done_level),
     .answer_rdata  (answer_rdata),
-    .answer_error  (answer_error)
+    .answer_error  (answer_error),
+    .core_alive    (core_alive)
   );
 
   logic [3:0]       config_select;
@@ -427,6 +430,7 @@ module llr_tile (
     .done_level         (done_level),
     .answer_rdata       (answer_rdata),
     .answer_error       (answer_error),
+    .core_alive         (core_alive),
     .config_select      (config_select),
     .config_write       (config_write),
     .config_offset      (config_offset),

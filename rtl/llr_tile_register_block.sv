@@ -8,6 +8,7 @@ module llr_tile_register_block (
   output logic            done_level,
   output logic [31:0]     answer_rdata,
   output logic            answer_error,
+  output logic            core_alive,
   output logic [3:0]      config_select,
   output logic            config_write,
   output logic [2:0]      config_offset,
@@ -49,7 +50,26 @@ module llr_tile_register_block (
   logic [15:2] access_address;
   logic [31:0] access_wdata;
 
-  assign start = request_sync && !active && !done_level;
+  // After a core reset no access starts for 28 cycles, so the done level
+  // stays low for over three cfg_clk cycles and the register port sees it.
+  logic [4:0] settle_count;
+  logic       settled;
+
+  assign settled = settle_count == 5'd28;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle_count <= 5'd0;
+      core_alive <= 1'b0;
+    end else begin
+      if (!settled) begin
+        settle_count <= settle_count + 5'd1;
+      end
+      core_alive <= settled;
+    end
+  end
+
+  assign start = request_sync && !active && !done_level && settled;
 
   always_ff @(posedge clk) begin
     if (start) begin

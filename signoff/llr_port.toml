@@ -106,7 +106,7 @@ reason = "flops become scan flops at the floorplan and are stitched into chains 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.write_gray*", "*.read_gray*"]
-reason = "Gray-coded FIFO pointers, one bit changes per step"
+reason = "Gray-coded FIFO pointers, one bit changes per step. A reset clears a pointer only from the hold, one cycle of its own clock after the hold is launched, so the other side is holding, and neither reads nor writes, before the jump to 0 can reach it"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -57,8 +57,8 @@ reason = "PCS link level, synchronized on the ungated core branch; the partition
 # register port handshake
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_register_port.request_level*", "u_register_block.done_level*"]
-reason = "four-phase request and done levels"
+from = ["u_register_port.request_level*", "u_register_block.done_level*", "u_register_block.core_alive*"]
+reason = "four-phase request and done levels, and the core side's level that is low from a core reset until 28 cycles after its release"
 
 [[crossing]]
 scheme = "qualified"

@@ -670,7 +670,7 @@ package llr_ref;
             end
           end
           fc_since_resync++;
-          if (active && word_seq(first) == expected - 12'd1 && !nak_outstanding) begin
+          if (active && word_seq(first) == expected - 12'd1) begin
             for (int v = 0; v < 8; v++) begin
               fc_field(first, v, total, limit);
               abr[v] = total;

@@ -1220,7 +1220,8 @@ module llr_tile_tb;
         fail($sformatf("core reset series %s: ID 0x%08h, reg_error %0d", series_text(series_lows[s], series_gaps[s]),
                        rdata, error));
       end
-      #(released + 100.0 - $realtime);
+      // the ID read itself can end after that point
+      if ($realtime < released + 100.0) #(released + 100.0 - $realtime);
       register_read(GATE_STATUS, rdata);
       if (rdata[4:0] != 5'h0) begin
         fail($sformatf("core reset series %s: GATE_STATUS 0x%05h 100 ns after the last release",
@@ -1252,7 +1253,7 @@ module llr_tile_tb;
       fail($sformatf("core reset series %s in traffic: ID 0x%08h, reg_error %0d",
                      series_text(series_lows[s], series_gaps[s]), rdata, error));
     end
-    #(released + 100.0 - $realtime);
+    if ($realtime < released + 100.0) #(released + 100.0 - $realtime);
     register_read(GATE_STATUS, rdata);
     if (rdata[4:0] != 5'h0) begin
       fail($sformatf("core reset series %s in traffic: GATE_STATUS 0x%05h 100 ns after the last release",
@@ -2752,8 +2753,10 @@ module llr_tile_tb;
         if (count_before == 0) fail($sformatf("port %0d counted no crc error for a corrupted ACK word", p));
       end
 
+      // a request within four edges of a write's answer waits, which
+      // would move E1
       take_register_port();
-      @(negedge cfg_clk);
+      repeat (6) @(negedge cfg_clk);
       drop_link_from_request(p, k);
       reg_access(1'b1, port_status(p, CRC_ERRORS), 32'h0, rdata, refused, 1'b1);
       register_taken = 1'b0;
