@@ -46,7 +46,7 @@ by reading and ran nothing. Each result names the run and commit that produced i
        again, and its credit limit ends 120 blocks above its real space.
      - Each FC word carries the sequence number of the last data packet
        its totals include. It is applied only when that number is the last
-       packet accepted and no NAK is outstanding.
+       packet accepted.
      - FC words in the message model with a no-overflow invariant on the
        receiver's VL buffers. Testbench run with one corrupted packet and a
        short FC period, checking received blocks and buffer occupancy.

@@ -422,8 +422,11 @@ access only after ``reg_ack`` is 0. Edges below are rising edges of
        synchronizer. The core side performs the access within 8 core cycles
        and raises its done level.
    * - E4
-     - ``reg_ack`` rises, with ``reg_rdata`` and ``reg_error``. It rises at E5
-       when the done level reaches the synchronizer too late for E2.
+     - the done level seen, the answer taken
+   * - E7
+     - ``reg_ack`` rises, with ``reg_rdata`` and ``reg_error``, if the done
+       level stayed high at E5 to E7. Everything is one edge later when the
+       done level reaches the synchronizer too late for E2.
    * - F0
      - first edge that samples ``reg_req`` at 0
    * - F0 + 1
@@ -431,7 +434,8 @@ access only after ``reg_ack`` is 0. Edges below are rising edges of
 
 A request sampled while the core side still shows the done level of the
 previous access waits until it clears, which takes up to 3 edges after
-``reg_ack`` falls. ``reg_rdata`` and ``reg_error`` change only at the edge at
+``reg_ack`` falls. A request also waits until 5 edges have passed since a
+write was answered (section `Resets at the ports`_). ``reg_rdata`` and ``reg_error`` change only at the edge at
 which ``reg_ack`` rises. ``reg_ack`` is 0 while the core domain is in reset
 (seen through a synchronizer in ``cfg_clk``) and while the ``cfg_clk``
 domain is in reset.
@@ -1050,5 +1054,13 @@ while ``pcsN_rst_n`` is low and the switch core takes no transfer while
 An access in progress when the core reset is asserted is performed again
 after the release, against reset values, if the requester still holds
 ``reg_req``. An answer already given is masked while the core domain is in
-reset and shown again afterwards. A write sets a register or clears a
-counter, and a repeated write has no further effect.
+reset and shown again afterwards. A write answered less than four
+``cfg_clk`` edges before the core reset pin is asserted, or in the edges in
+which the reset reaches the register port, is performed once more by the
+register port itself after the release, without a second ``reg_ack``, so a
+write is in effect after the release whenever its ``reg_ack`` came after the
+assertion. The core side starts no access for 28 ``core_clk`` cycles after a
+core reset, so the register port always sees the reset, even a short one. A
+write sets a register or clears a counter, and a repeated write has no
+further effect. While the register port repeats a write, a new request
+waits.

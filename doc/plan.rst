@@ -351,7 +351,8 @@ sending could restart their episodes without end. A packet whose first word
 has been taken at the pins goes ahead of a replay, FC and ACK words, because
 the switch core is already sending its rest, and no new first word is taken
 while a replay is pending or running. No FC
-word is sent while a replay is pending or running.
+word is sent while a replay is pending or running, so after a completion that
+starts a replay the FC word follows the replay.
 
 Acknowledges ride in the header of each outgoing DATA packet. A stand-alone
 ACK word is owed when a packet has been accepted or a duplicate has been
@@ -383,7 +384,7 @@ the trailer byte count.
 
 An ACK word with a good CRC-16 applies its cumulative acknowledge. An FC word
 with a good CRC-16 is applied only when its sequence number equals
-``expected`` - 1 and no NAK is outstanding. Applying it sets ABR of each data
+``expected`` - 1. Applying it sets ABR of each data
 VL to the received FCTBS and FCCL_tx to the received FCCL. Otherwise it is
 ignored.
 
@@ -440,8 +441,10 @@ entries frees what it acknowledges and starts no replay. The replay timer is
 ignored while a replay is pending or running.
 
 A request makes a replay pending, and no new sop is accepted from then on. The
-replay decision is taken in the first cycle in which no packet is open in the
-stamp. A packet already open is finished first, with each of its words going
+request is the cycle in which a NAK is decoded, an episode completes with a
+replay, or the replay timer expires. The replay decision is taken in the first
+cycle in which no packet is open in the stamp and every first word already
+taken at the pins has been issued. A packet already open is finished first, with each of its words going
 into the write buffer, so all words of the last packet are in the write buffer
 or the store at the decision. The replay then sends the stored words
 unchanged, from the requested entry through the newest. New data is stamped
@@ -517,12 +520,24 @@ follows.
        recorded, and an INIT_ACK is owed.
    * - INIT_ACK
      - INIT
-     - Obeyed only if the port has sent its INIT in this episode. The far
-       end's fields are then recorded and the own INIT counts as
-       acknowledged. Otherwise dropped.
+     - Obeyed only if it arrived after an INIT of this episode left the
+       port: the PCS receive pins sampled it (``pcsN_rx_valid`` = 1) at a
+       ``pcs_clkN`` edge later than the edge at which that INIT was
+       transferred at the PCS transmit pins (``pcsN_tx_valid`` and
+       ``pcsN_tx_ready`` = 1). The far end's fields are then recorded and
+       the own INIT counts as acknowledged. An INIT_ACK that arrived
+       earlier is dropped, even when it is decoded after the INIT was
+       sent.
    * - INIT_ACK
      - ACTIVE
      - dropped as stale
+
+The port numbers its episodes modulo 8. Each word carries the number through
+the transmit FIFO, and each received word takes the number of the last INIT
+that left before it arrived. An INIT_ACK is therefore also obeyed when no INIT
+has left in the last seven episodes and it follows an INIT of the episode
+eight before, which needs seven link drops, each before the INIT leaves,
+without a PCS reset.
 
 Recording takes *ptx* and *prx* from the latest recorded word. The far end's
 flag *pkept* is the AND of the ``kept`` flags of all words recorded in the
@@ -560,7 +575,7 @@ end's fields are recorded.
 
 In every case ``kept`` then becomes 1, the outstanding NAK is cleared, no NAK
 or stand-alone ACK is owed, the state becomes ACTIVE and an FC word follows at
-once. ``kept`` is cleared only by the core reset, and INIT does not clear the
+once, or after the replay when the completion starts one. ``kept`` is cleared only by the core reset, and INIT does not clear the
 delivered-block counts.
 
 After a core reset the port must stay DOWN until every word that it sent on
@@ -704,17 +719,19 @@ the eight-way VL select, is decided in one core cycle from registered state.
 2048.
 
 An FC word is applied only when its sequence number equals the last packet
-accepted and no NAK is outstanding, so the totals it carries cannot include a
-packet that go-back-N will make the receiver drop and accept again. A
-replayed packet is thus counted once.
+accepted, whatever NAK is outstanding. The link is in order, so such a word
+was sent before any packet after that one, and the totals it carries cannot
+include a packet that go-back-N will make the receiver drop and accept again.
+A replayed packet is thus counted once. A NAK that no packet clears, for
+example one caused by a control word whose type was corrupted into DATA on a
+link that carries data one way, therefore does not stop flow control.
 
-Transmit credit is therefore refreshed only while the receive direction is in
-order. When it keeps losing packets, for example because the switch core
-holds ``xbar_rx_ready`` at 0 longer than the receive FIFO absorbs, again and
-again, a NAK is nearly always outstanding when an FC word arrives, and every
-FC word is ignored. The port then sends on the credit last advertised and
-stops taking packets on a VL whose credit is used up. It resumes with the
-first FC word that arrives after the receive direction is back in order.
+When the receive direction keeps losing packets, for example because the
+switch core holds ``xbar_rx_ready`` at 0 longer than the receive FIFO absorbs,
+again and again, FC words sent after a lost packet carry a later number and
+are ignored. The port then sends on the credit last advertised and stops
+taking packets on a VL whose credit is used up. It resumes with the first FC
+word whose number equals the last packet accepted.
 
 Because occupied blocks survive INIT, a port does not advertise buffer space
 that the switch core still holds. After a core reset the delivered counts are
@@ -756,8 +773,8 @@ words.
 Each model has switches that select a deliberately wrong rule, and each check
 is run once against such a rule to show that it fires. With the FC sequence
 check switched off, the message model must find the DR-02 overflow, a replay
-counted twice. The NAK condition on FC words is redundant on an in-order link,
-where the sequence check alone keeps ABR exact, and both conditions are kept.
+counted twice. On an in-order link the sequence check alone keeps ABR exact,
+and FC words are applied on it alone, also while a NAK is outstanding.
 
 The message model found four faults in the first resync rules and one in the
 acknowledge rules. Each was fixed in the rules given above, and each

@@ -12,7 +12,7 @@ const
   QUIET_REENABLE : 1;
 
   -- rule mutations for the failing runs
-  -- BROKEN_FC 1 applies FC during an outstanding NAK, 2 also ignores its seq
+  -- BROKEN_FC 1 applies FC whatever its seq
   -- BROKEN_KEPT 1 defers the peer-lost discard to completion, 2 also lets the latest kept flag win
   BROKEN_FC : 0;
   BROKEN_KEPT : 0;
@@ -431,7 +431,7 @@ end;
 
 procedure receive_fc(p : Port; w : Word);
 begin
-  if (w.seq = dec(node[p].expected) | BROKEN_FC = 2) & (!node[p].nak_outstanding | BROKEN_FC >= 1) then
+  if w.seq = dec(node[p].expected) | BROKEN_FC = 1 then
     node[p].abr := w.tbs;
     node[p].fccl_tx := w.ccl;
   end;

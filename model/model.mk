@@ -25,11 +25,9 @@ model-cycle:
 	$(MODEL_RUN) $(CYCLE_MODEL) cycle_bound10 pass BOUND=10
 	$(MODEL_RUN) $(CYCLE_MODEL) cycle_bound9 "first replayed word later than the bound" BOUND=9
 
-# each invariant seen to fail once on a deliberately wrong rule; applying an
-# FC during an outstanding NAK is expected to pass, the seq check covers it
+# each invariant seen to fail once on a deliberately wrong rule
 model-mutants:
-	$(MODEL_RUN) $(LINK_MODEL) mutant_fc_seq "receiver VL buffer overflow" BROKEN_FC=2 MAXDROPS=0 MAXRESETS=0 -safety
-	$(MODEL_RUN) $(LINK_MODEL) mutant_fc_nak pass BROKEN_FC=1 -safety
+	$(MODEL_RUN) $(LINK_MODEL) mutant_fc_seq "receiver VL buffer overflow" BROKEN_FC=1 MAXDROPS=0 MAXRESETS=0 -safety
 	$(MODEL_RUN) $(LINK_MODEL) mutant_deferred "table entry freed before its packet was delivered" BROKEN_KEPT=1 -safety
 	$(MODEL_RUN) $(LINK_MODEL) mutant_latest "table entry freed before its packet was delivered" BROKEN_KEPT=2 MAXDROPS=0 -safety
 	$(MODEL_RUN) $(LINK_MODEL) mutant_quiet "table entry freed before its packet was delivered" QUIET_REENABLE=0 MAXDROPS=0
