@@ -68,6 +68,76 @@ proc faster {master_name} {
 puts [format "eco: before, setup %.2f ps at ss, hold %.2f ps at ff" [worst max ss] [worst min ff]]
 set db [ord::get_db]
 set block [ord::get_db_block]
+
+# free-return capture clocks
+# Each group's repeater chain was set at the clock tree stage on estimated
+# wires. On the routed wires a long chain can come out early against the
+# register that the constraints take as the mean arrival, and its input
+# paths then miss setup with no data buffer left to swap. The chain's
+# repeaters then move, one at a time from the first, to a slower flavour of
+# the same footprint, which changes no wire, until the group lies within
+# 2 ps of the reference at the slow corner.
+proc slower {master_name} {
+  foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
+    if {[string match "BUF*$from" $master_name]} {
+      return [string range $master_name 0 end-[string length $from]]$to
+    }
+  }
+  return ""
+}
+proc mid_arrival {pin corner} {
+  with_output_to_variable text {report_arrival -scene $corner -digits 2 $pin}
+  if {![regexp {\([a-z_0-9]+ \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    error "eco: no rising arrival at $pin"
+  }
+  return [expr {($early + $late) / 2}]
+}
+proc group_error {pins reference corner} {
+  set sum 0.0
+  foreach pin $pins {
+    set sum [expr {$sum + [mid_arrival $pin $corner]}]
+  }
+  return [expr {$sum / [llength $pins] - [mid_arrival $reference $corner]}]
+}
+set capture_reference [get_full_name [lindex [at_mean_arrival core_clk] end]]
+for {set port 0} {$port < 4} {incr port} {
+  set pins {}
+  foreach inst [$block getInsts] {
+    if {[string match "u_free$port.return_*" [$inst getName]]} {
+      lappend pins "[$inst getName]/CLK"
+    }
+  }
+  if {![llength $pins]} {
+    error "eco: no capture register of port $port"
+  }
+  set repeaters {}
+  for {set index 0} {[$block findInst free_capture_${port}_repeater_$index] ne "NULL"} {incr index} {
+    lappend repeaters [$block findInst free_capture_${port}_repeater_$index]
+  }
+  if {![llength $repeaters]} {
+    error "eco: no clock repeater of capture group $port"
+  }
+  set error [group_error $pins $capture_reference ss]
+  set moved 0
+  while {$error < -2.0} {
+    set swapped ""
+    foreach repeater $repeaters {
+      set target [slower [[$repeater getMaster] getName]]
+      if {$target ne ""} {
+        $repeater swapMaster [$db findMaster $target]
+        set swapped $repeater
+        break
+      }
+    }
+    if {$swapped eq ""} {
+      break
+    }
+    incr moved
+    set error [group_error $pins $capture_reference ss]
+  }
+  puts [format "eco: capture group %d, %d repeater swaps, %+.1f ps at ss and %+.1f ps at ff from %s" $port $moved \
+    $error [group_error $pins $capture_reference ff] $capture_reference]
+}
 set swaps {}
 set endpoints {}
 set left {}
