@@ -121,13 +121,7 @@
       "+test=registers",
       "+test=gating_link",
       "+test=gating_software",
-      "+test=model_cases",
-      "+test=replay_merge",
-      "+test=replay_boundary",
-      "+test=resync_replay",
-      "+test=credit_one_way",
-      "+test=init_order",
-      "+test=access_reset"
+      "+test=model_cases"
     ]
   },
   "spec": "doc/plan.rst",

@@ -81,9 +81,7 @@
       "+test=registers",
       "+test=gating_link",
       "+test=gating_software",
-      "+test=model_cases",
-      "+test=replay_boundary",
-      "+test=init_order"
+      "+test=model_cases"
     ],
     "instance": "dut.u_port0"
   },

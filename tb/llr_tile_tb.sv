@@ -3412,23 +3412,35 @@ module llr_tile_tb;
     $display("test %s, core clock %0.4f ns", test, core_period_ns);
     case (test)
       "workload":   test_workload();
-      "replay_nak": test_replay_nak();
+      "replay_nak": begin
+        test_replay_nak();
+        test_replay_merge();
+      end
       "errors":     test_errors();
-      "credit":     test_credit();
+      "credit": begin
+        test_credit();
+        test_credit_one_way();
+      end
       "reset_core": test_reset_core();
-      "reset_pcs":  test_reset_pcs();
-      "reset_cfg":  test_reset_cfg();
-      "link_down":  test_link_down();
-      "registers":  test_registers();
+      "reset_pcs": begin
+        test_reset_pcs();
+        test_init_order();
+      end
+      "reset_cfg": begin
+        test_reset_cfg();
+        test_replay_boundary();
+      end
+      "link_down": begin
+        test_link_down();
+        test_resync_replay();
+      end
+      "registers": begin
+        test_registers();
+        test_access_reset();
+      end
       "gating_link":     test_gating(1'b0);
       "gating_software": test_gating(1'b1);
       "model_cases":     test_model_cases();
-      "replay_merge":    test_replay_merge();
-      "replay_boundary": test_replay_boundary();
-      "resync_replay":   test_resync_replay();
-      "credit_one_way":  test_credit_one_way();
-      "init_order":      test_init_order();
-      "access_reset":    test_access_reset();
       default:      fail($sformatf("unknown test %s", test));
     endcase
     finish_run();
