@@ -76,7 +76,11 @@ set block [ord::get_db_block]
 # paths then miss setup with no data buffer left to swap. The chain's
 # repeaters then move, one at a time from the first, to a slower flavour of
 # the same footprint, which changes no wire, until the group lies within
-# 2 ps of the reference at the slow corner.
+# 2 ps of the reference at the slow corner. A swap that leaves hold into the
+# group under the guard at the slow or the fast corner is taken back, since
+# the later capture clock takes its margin from the crossbar inputs' hold,
+# and the flat timing of both levels read that hold 9 ps lower than this
+# session in a trial.
 proc slower {master_name} {
   foreach {from to} {_ASAP7_75t_SL _ASAP7_75t_L _ASAP7_75t_L _ASAP7_75t_R} {
     if {[string match "BUF*$from" $master_name]} {
@@ -99,6 +103,18 @@ proc group_error {pins reference corner} {
   }
   return [expr {$sum / [llength $pins] - [mid_arrival $reference $corner]}]
 }
+proc group_hold {data_pins} {
+  set slacks {}
+  foreach corner {ss ff} {
+    foreach end [find_timing_paths -path_delay min -corner $corner -to [concat {*}$data_pins] -group_path_count 1] {
+      lappend slacks [get_property $end slack]
+    }
+  }
+  if {![llength $slacks]} {
+    error "eco: no hold path into a capture group"
+  }
+  return [tcl::mathfunc::min {*}$slacks]
+}
 set capture_reference [get_full_name [lindex [at_mean_arrival core_clk] end]]
 for {set port 0} {$port < 4} {incr port} {
   set pins {}
@@ -117,12 +133,17 @@ for {set port 0} {$port < 4} {incr port} {
   if {![llength $repeaters]} {
     error "eco: no clock repeater of capture group $port"
   }
+  set data_pins {}
+  foreach pin $pins {
+    lappend data_pins [get_pins -quiet [string range $pin 0 end-4]/D]
+  }
   set error [group_error $pins $capture_reference ss]
   set moved 0
   while {$error < -2.0} {
     set swapped ""
     foreach repeater $repeaters {
-      set target [slower [[$repeater getMaster] getName]]
+      set old_master [[$repeater getMaster] getName]
+      set target [slower $old_master]
       if {$target ne ""} {
         $repeater swapMaster [$db findMaster $target]
         set swapped $repeater
@@ -132,11 +153,15 @@ for {set port 0} {$port < 4} {incr port} {
     if {$swapped eq ""} {
       break
     }
+    if {[group_hold $data_pins] < $hold_guard} {
+      $swapped swapMaster [$db findMaster $old_master]
+      break
+    }
     incr moved
     set error [group_error $pins $capture_reference ss]
   }
-  puts [format "eco: capture group %d, %d repeater swaps, %+.1f ps at ss and %+.1f ps at ff from %s" $port $moved \
-    $error [group_error $pins $capture_reference ff] $capture_reference]
+  puts [format "eco: capture group %d, %d repeater swaps, %+.1f ps at ss and %+.1f ps at ff from %s, hold %.2f ps" $port $moved \
+    $error [group_error $pins $capture_reference ff] $capture_reference [group_hold $data_pins]]
 }
 set swaps {}
 set endpoints {}
