@@ -35,7 +35,17 @@ if {$south_width > $width} {
 }
 
 # A multiple of five sites gives a whole number of rows at exactly 1:2.
+# The outline was frozen at the RTL freeze, at 1540 sites (83.16 um) by
+# 616 rows (166.32 um), and the tile is planned around it. A design that
+# would need more sites at this utilization starts denser in it, up to 59%.
 set sites [expr {int(ceil($width / $site_width / 5.0)) * 5}]
+set frozen_sites 1540
+set frozen_area [expr {$frozen_sites * $site_width * $frozen_sites * 2 / 5 * $row_height}]
+if {$sites > $frozen_sites && $cell_area / $frozen_area > $utilization + 0.01} {
+  error [format "floorplan: cell area %.1f um2 needs %d sites, the frozen outline would start at %.1f%%" \
+    $cell_area $sites [expr {100.0 * $cell_area / $frozen_area}]]
+}
+set sites $frozen_sites
 set rows [expr {$sites * 2 / 5}]
 initialize_floorplan -site $site -sites $sites -rows $rows -core_space 0
 source $platform/openRoad/make_tracks.tcl
