@@ -281,6 +281,46 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 5,656.8
      - 10.7% of the free core
      - Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15
+   * - port 11
+     - routed, filled, GDS; outline derived from the repaired RTL, 83.43 x 166.86 um
+     - +28.0 (flow)
+     - 0
+     - +11.9 (flow)
+     - 0
+     - 0 router; sign-off failed only its die-area goal
+     - n/a
+     - n/a
+     - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
+   * - tile 16 to 18
+     - on port 11; routed, ECO, GDS
+     - +22.6, stopped, +13.3 (ECO, flow)
+     - 0
+     - +10.1 to +9.6 (ECO, flow)
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
+   * - port 12
+     - routed, filled, GDS; the frozen outline 83.16 x 166.32 um
+     - +33.0 (flow)
+     - 0
+     - +10.9 (flow)
+     - 0
+     - 0 router
+     - n/a
+     - 60.6% placed
+     - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
+   * - tile 19
+     - on port 12; routed, ECO, GDS
+     - +24.5 (ECO, flow)
+     - 0
+     - +10.5 (ECO, flow)
+     - 0
+     - 0 router
+     - n/a
+     - n/a
+     - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
