@@ -725,17 +725,18 @@ at each level, has not been made. These limits remain.
   count it.
 - The reset hand-over relies on the ratio of ``core_clk`` to ``pcs_clkN``
   given in section `Asynchronous clocks`_.
-- The partition's 44,203 synthesized cells (run port 10) are above the
+- The partition's 44,681 synthesized cells (run port 12) are above the
   requirement's estimate of 27,000.
 - Flipped copies are not covered, and a flip leaves one pin layer off the
   chip's tracks (section `Outline and orientation`_).
 - The insertion of ``cfg_clk``, the routed mean arrival of ``core_clk`` and
   the feed model of the sign-off's drop check are not given.
-- The partition's Liberty view reads up to 24.9 ps more setup slack at SS
-  than its layout on 15 ``cfg_vl_size`` inputs (and on ``free_total[77]`` at
-  FF), because the view writer leaves out the kit's ``FAx1`` arc from
-  ``CON`` to ``SN``. Those pins are driven by the tile's own registers, so
-  the tile's views are not affected, and the flat timing of both levels,
-  which counts the arc, meets setup with +17.8 ps at SS. The tile's own
-  timing by the partition's views reads those paths too well by the same
-  amount.
+- The partition's Liberty view reads more setup slack than its layout on
+  configuration and free-total inputs: on run port 12, 71 of 3,834 figures
+  are beyond the tolerance at SS, the largest ``free_total[92]`` by
+  33.3 ps. On run port 10 the cause was the view writer leaving out the
+  kit's ``FAx1`` arc from ``CON`` to ``SN``; run port 12 has not been traced
+  yet. Those pins are driven by the tile's own registers, so the tile's
+  views are not affected, and the flat timing of both levels, which counts
+  every arc, meets setup with +26.0 ps at SS. The tile's own timing by the
+  partition's views reads those paths too well.

@@ -63,8 +63,9 @@ Tile
        outline then went back to the frozen one
    * - tile 19
      - port 12, commit 24d2c3e
-     - see below
-     - see below
+     - setup +24.54 ps at SS before the swaps and after them, hold
+       +10.54 ps at FF; groups 4, 0, 3 and 4 swaps
+     - the layout of the repaired RTL
 
 In tile 17 the path from ``xbar3_rx_free_valid`` to the free-return capture
 register of port 3 missed by 38.07 ps after repair at the route stage. The
@@ -87,10 +88,55 @@ both levels (own check) then read hold at SS of -5.01 ps from
 ``xbar2_rx_free_count[4]``; the ECO session had read that path some 9 ps
 higher.
 
+Runs port 12 and tile 19
+------------------------
+
+Both were built by ``make final-port final-tile handoff handoff-views`` at
+commit 24d2c3e, with the views committed in c3cd840. The partition starts
+at 58.1% in the frozen outline and routes at 64.7%. Its whole sign-off run
+at commit c3cd840 (76 minutes on a loaded machine)::
+
+    PASS  rebuilt      6 of 6 items passed
+    PASS  slack        30 of 30 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  goals        2 of 2 items passed
+    SIGNOFF PASS llr_port: 28 passed; not applicable: frozen, macros, antenna, levels, faults, record
+
+with setup +33.4 ps at SS, hold +10.2 ps at FF, 199.7 Gb/s in the bench,
+lines 100% and branches 99.5%, and 30 of 30 mutants (17 of 20 of control)
+caught. The survivors are ``llr_port_tx_mux.sv`` line 202, ``~replay_blocking``
+held at 1 in ``pick_ack``, new with the repair, the reset hand-over at
+``llr_port_cdc_fifo.sv`` line 66 and the status counters' bit 26, both
+listed before. The run wrote its figures into ``runs/signoff.csv``; that file
+is kept as the recorded run at commit 6fc38ef wrote it, since its tile rows
+have no run on the repaired RTL yet.
+
+On tile 19, ``signoff run --only slack,electrical`` passed both (setup
++26.1 ps at SS, hold +10.2 ps at FF), and the own checks of ``make signoff``
+run by hand on the same build gave::
+
+    flat timing   func setup +25.98 ps, hold +15.48 ps at SS; hold +10.54 ps at FF
+    clocks        core_clk 372.1 to 410.0 ps at SS, skew 37.9 ps; inside a partition 10.3 ps
+    trunk         235.3 to 238.0 ps late at SS, spread 2.74 ps
+    enables       least setup 204.07 ps at SS, least hold 178.89 ps at FF
+    SLVT          partition 5.4%, top logic 15.7%, whole tile 7.3%
+    edge check    no marker against a partition in 9 windows, 39 other markers
+    scan shift    9 of 9 and 44 of 44 chains
+    reset         every control output known in reset and after the release
+    views         tile Liberty and both LEFs PASS; partition Liberty FAIL,
+                  71, 64 and 60 of 3,834 figures at SS, TT and FF,
+                  largest free_total[92] +33.33 ps at SS
+
+The partition's Liberty view is the open item ``liberty_view_port``; on this
+layout its misses have not been traced to their arcs.
+
 Not done here
 -------------
 
-The whole sign-off of the tile on the repaired RTL was not run in this
-session: the tile's run takes about 3.4 hours, and the layouts changed
-twice after the first start of ``make signoff``. The figures of the tile
-below come from own checks and ``--only`` runs, which are not a sign-off.
+The tile's whole sign-off run on the repaired RTL was not made: it takes
+about 3.4 hours, and the layouts changed three times after the first start
+of ``make signoff``, which was stopped. A recorded run of ``make signoff`` of
+both levels is also still to be made. The tile figures above come from a
+partial run and own checks, which are not a sign-off.
