@@ -3405,6 +3405,93 @@ module llr_tile_tb;
     expect_read(ID, 32'hFFFF_FFFF, 32'h4C4C5231);
   endtask
 
+  // writes answered just before a core reset
+
+  int reg_ack_rises;
+
+  always @(posedge reg_ack) begin
+    reg_ack_rises++;
+  end
+
+  // The reset thread counts edges from E0 or from the rise of reg_ack, and
+  // the read goes out as soon as the write's handshake ends, so it must wait
+  // for the repeat.
+  task automatic answered_write_case(bit from_ack, int edges, real delay, int length, output bit ack_first);
+    localparam logic [15:0] PERIODS0 = 16'h010C;
+    logic [31:0] value = 32'h0011_0022 + 32'h0001_0001 * 32'(reg_accesses % 16);
+    logic [31:0] rdata;
+    logic [31:0] periods;
+    bit error;
+    real reset_ns = 1.0e9;
+    real ack_ns;
+    real gap;
+    int rises = reg_ack_rises;
+    string name;
+
+    @(negedge cfg_clk);
+    fork
+      begin
+        if (from_ack) begin
+          @(posedge reg_ack);
+        end else begin
+          @(posedge cfg_clk);
+        end
+        repeat (edges) @(posedge cfg_clk);
+        #(delay);
+        core_rst_n = 1'b0;
+        reset_ns = $realtime;
+        repeat (length) @(negedge core_clk);
+        core_rst_n = 1'b1;
+      end
+      begin
+        reg_access(1'b1, PERIODS0, value, rdata, error, 1'b1);
+        ack_ns = reg_ack_rise_ns;
+        register_read(PERIODS0, periods);
+      end
+    join
+    repeat (20) @(negedge cfg_clk);
+
+    gap = (reset_ns - ack_ns) / 10.0;
+    ack_first = gap > 0.0;
+    name = $sformatf("write of PERIODS 0 with core_rst_n low %0.2f ns after %s for %0d cycles, %0.2f cfg_clk cycles %s reg_ack rose",
+                     delay, from_ack ? "the rise of reg_ack" : $sformatf("E%0d", edges), length, ack_first ? gap : -gap,
+                     ack_first ? "after" : "before");
+    if (error) fail($sformatf("%s: reg_error", name));
+    if ((periods & 32'h00FF_0FFF) != value) begin
+      fail($sformatf("%s: PERIODS 0 reads 0x%08h after the release, written 0x%08h", name, periods, value));
+    end
+    if (reg_ack_rises - rises != 2) begin
+      fail($sformatf("%s: reg_ack rose %0d times for the write and the read after it", name, reg_ack_rises - rises));
+    end
+  endtask
+
+  // A write of PERIODS 0 with the core reset asserted at E6 or E7, or less
+  // than one cfg_clk cycle after reg_ack rises, which is within four edges of
+  // the answer taken at E4. The written value must read back after the
+  // release, with one reg_ack for the write.
+  task automatic test_answered_write_reset();
+    int lengths[2] = '{4, 30};
+    real delays[3] = '{0.3, 4.6, 9.1};
+    bit ack_first[3];
+    int answered;
+    int cases;
+
+    watchdog_ns = $realtime + 20000.0;
+    foreach (lengths[n]) begin
+      foreach (delays[d]) begin
+        answered_write_case(1'b0, 6, delays[d], lengths[n], ack_first[0]);
+        answered_write_case(1'b0, 7, delays[d], lengths[n], ack_first[1]);
+        answered_write_case(1'b1, 0, delays[d], lengths[n], ack_first[2]);
+        foreach (ack_first[k]) begin
+          answered += ack_first[k] ? 1 : 0;
+          cases++;
+        end
+      end
+    end
+    $display("writes with a core reset around reg_ack: %0d of %0d answered before the reset", answered, cases);
+    if (answered < 6) fail("fewer than 6 writes were answered before the core reset");
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -3437,6 +3524,7 @@ module llr_tile_tb;
       "registers": begin
         test_registers();
         test_access_reset();
+        test_answered_write_reset();
       end
       "gating_link":     test_gating(1'b0);
       "gating_software": test_gating(1'b1);
