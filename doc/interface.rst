@@ -1054,13 +1054,16 @@ while ``pcsN_rst_n`` is low and the switch core takes no transfer while
 An access in progress when the core reset is asserted is performed again
 after the release, against reset values, if the requester still holds
 ``reg_req``. An answer already given is masked while the core domain is in
-reset and shown again afterwards. A write answered less than four
-``cfg_clk`` edges before the core reset pin is asserted, or in the edges in
-which the reset reaches the register port, is performed once more by the
-register port itself after the release, without a second ``reg_ack``, so a
-write is in effect after the release whenever its ``reg_ack`` came after the
-assertion. The core side starts no access for 28 ``core_clk`` cycles after a
-core reset, so the register port always sees the reset, even a short one. A
-write sets a register or clears a counter, and a repeated write has no
-further effect. While the register port repeats a write, a new request
-waits.
+reset and shown again afterwards. A write is also performed once more by the
+register port itself after the release, without a second ``reg_ack``, if the
+core side's alive level has fallen before the second ``cfg_clk`` edge after
+the edge at which ``reg_ack`` rose. That level falls on the third
+``core_clk`` edge after the core reset pin is asserted, so at the specified
+clocks the repeat covers a pin asserted up to 17 ns after the edge of
+``reg_ack``. A write is thus in effect after the release whenever its
+``reg_ack`` came after the assertion. A write answered earlier is undone by
+the reset, like every register value. The core side starts no access for 28
+``core_clk`` cycles after a core reset, so the register port always sees the
+reset, even a short one. A write sets a register or clears a counter, and a
+repeated write has no further effect. While the register port repeats a
+write, a new request waits.
