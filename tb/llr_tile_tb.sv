@@ -2987,6 +2987,137 @@ module llr_tile_tb;
     check_replay_causes(0);
   endtask
 
+  // words leaving pcs_tx and words taken at pcs_rx on port 0, while a case
+  // records them
+  bit record_line;
+  int line_tx_kind[$];
+  logic [11:0] line_tx_seq[$];
+  real line_tx_ns[$];
+  int line_rx_kind[$];
+  real line_rx_ns[$];
+  always @(posedge pcs_clk[0]) begin
+    if (record_line) begin
+      if (pcs_tx_valid[0] && pcs_tx_ready[0] && pcs_tx_sop[0]) begin
+        line_tx_kind.push_back(word_type(pcs_tx_data[0]));
+        line_tx_seq.push_back(word_seq(pcs_tx_data[0]));
+        line_tx_ns.push_back($realtime);
+      end
+      if (pcs_rx_valid[0] && pcs_rx_sop[0]) begin
+        line_rx_kind.push_back(word_type(pcs_rx_data[0]));
+        line_rx_ns.push_back($realtime);
+      end
+    end
+  end
+
+  function automatic word_t duplicate_word(logic [11:0] seq);
+    word_t w = control_word(TYPE_DATA, seq, 12'd0, 1'b0);
+    w[207:200] = header_check(w);
+    return seal_control(w);
+  endfunction
+
+  // The ACK owed for the duplicate must leave after the replay that the NAK
+  // asks for. Both words take the same receive path, and their decode cycles
+  // therefore lie fewer core cycles apart than the interval. The ACK cannot
+  // fall due before the NAK is decoded.
+  function automatic void judge_ack_order(int round, int gap, int interval, logic [11:0] first, logic [11:0] newest);
+    real duplicate_ns = -1.0;
+    real nak_ns = -1.0;
+    int due = int'(12'(newest - first)) + 1;
+    int replayed = 0;
+    int acks = 0;
+    int ack_after = -1;
+    string text;
+    foreach (line_rx_kind[i]) begin
+      if (line_rx_kind[i] == TYPE_DATA && duplicate_ns < 0.0) duplicate_ns = line_rx_ns[i];
+      if (line_rx_kind[i] == TYPE_NAK && nak_ns < 0.0) nak_ns = line_rx_ns[i];
+    end
+    text = $sformatf("port 0 round %0d, NAK %0d pcs cycles (%0.2f core cycles) after the duplicate, ACK interval %0d",
+                     round, gap, (nak_ns - duplicate_ns) / core_period_ns, interval);
+    if (duplicate_ns < 0.0 || nak_ns < duplicate_ns || nak_ns - duplicate_ns >= real'(interval) * core_period_ns) begin
+      fail($sformatf("%s: duplicate or NAK not taken at pcs_rx in order and within the interval", text));
+      return;
+    end
+    foreach (line_tx_kind[i]) begin
+      if (line_tx_ns[i] > duplicate_ns) begin
+        if (line_tx_kind[i] == TYPE_DATA && int'(12'(line_tx_seq[i] - first)) < due) begin
+          replayed++;
+        end else if (line_tx_kind[i] == TYPE_ACK) begin
+          acks++;
+          if (ack_after < 0) ack_after = replayed;
+        end
+      end
+    end
+    if (replayed != due) begin
+      fail($sformatf("%s: %0d of %0d packets replayed", text, replayed, due));
+    end else if (acks != 1) begin
+      fail($sformatf("%s: %0d ACK words sent for the duplicate, 1 due", text, acks));
+    end else if (ack_after != due) begin
+      fail($sformatf("%s: ACK sent after %0d of %0d replayed packets", text, ack_after, due));
+    end
+  endfunction
+
+  // Two packets wait unacknowledged, and the port owes nothing. A duplicate
+  // arrives, and a NAK for the older packet follows it 3 to 10 pcs cycles
+  // later. The ACK interval is the fewest core cycles longer than that
+  // spacing, so the ACK falls due as late as the rules allow, in the cycles
+  // around the NAK's decoding. The sweep runs twice, and the second pass
+  // meets other clock phases.
+  task automatic test_replay_ack_order();
+    logic [11:0] first;
+    logic [11:0] newest;
+    logic [11:0] last_received;
+    int gap;
+    int interval;
+    watchdog_ns = 90000.0;
+    partner[0].send_data = 1'b0;
+    partner[0].ack_interval_ns = 1.0e6;
+    partner[0].ack_duplicates = 1'b0;
+    #300.0;
+    for (int round = 0; round < 16; round++) begin
+      gap = 3 + round % 8;
+      interval = int'($floor(real'(gap) * PCS_PERIOD_NS / core_period_ns)) + 1;
+      set_periods(0, 4095, interval);
+      tx_sequence[0].delete();
+      record_tx[0] = 1'b1;
+      take_packets(0, 2);
+      wait_tx_packets(0, 2, 1000.0);
+      record_tx[0] = 1'b0;
+      if (tx_sequence[0].size() != 2) begin
+        fail($sformatf("port 0 sent %0d of 2 packets", tx_sequence[0].size()));
+        break;
+      end
+      first = tx_sequence[0][0];
+      newest = tx_sequence[0][1];
+      last_received = partner[0].tx_next - 12'd1;
+      #100.0;
+
+      line_tx_kind.delete();
+      line_tx_seq.delete();
+      line_tx_ns.delete();
+      line_rx_kind.delete();
+      line_rx_ns.delete();
+      record_line = 1'b1;
+      pcs_falling_edge(0);
+      injected[0].push_back(duplicate_word(last_received));
+      repeat (gap) pcs_falling_edge(0);
+      injected[0].push_back(nak_word(first));
+      #400.0;
+      record_line = 1'b0;
+      judge_ack_order(round, gap, interval, first, newest);
+
+      injected[0].push_back(seal_control(control_word(TYPE_ACK, 12'd0, newest, 1'b1)));
+      #150.0;
+    end
+    set_periods(0, 67, 32);
+    wait_table_empty(0, 2000.0);
+    partner[0].ack_interval_ns = 30.0;
+    partner[0].ack_duplicates = 1'b1;
+    start_traffic(0, 8);
+    #1000.0;
+    drain_and_check(4'h1, 3000.0);
+    check_replay_causes(0);
+  endtask
+
   // From the NAK for first on: new packets only before the replay or after
   // it, and the replay from first through the newest packet unbroken.
   function automatic void judge_boundary(logic [11:0] first, logic [11:0] newest, int round);
@@ -3502,6 +3633,7 @@ module llr_tile_tb;
       "replay_nak": begin
         test_replay_nak();
         test_replay_merge();
+        test_replay_ack_order();
       end
       "errors":     test_errors();
       "credit": begin
