@@ -351,8 +351,9 @@ sending could restart their episodes without end. A packet whose first word
 has been taken at the pins goes ahead of a replay, FC and ACK words, because
 the switch core is already sending its rest, and no new first word is taken
 while a replay is pending or running. No FC
-word is sent while a replay is pending or running, so after a completion that
-starts a replay the FC word follows the replay.
+or stand-alone ACK word is sent while a replay is pending or running, so after
+a completion that starts a replay the FC word follows the replay, and an ACK
+that falls due in the cycle of a replay request waits for the replay's end.
 
 Acknowledges ride in the header of each outgoing DATA packet. A stand-alone
 ACK word is owed when a packet has been accepted or a duplicate has been
