@@ -3623,6 +3623,230 @@ module llr_tile_tb;
     if (answered < 6) fail("fewer than 6 writes were answered before the core reset");
   endtask
 
+  // status counters on a quiet link
+
+  // An FC word reaches the pcs pins some 8 ns after it is counted. A read
+  // with an FC word at the pins within this lag of it gives a range only.
+  localparam real FC_LAG_NS = 50.0;
+  localparam int FC_SENT_INDEX = 11;
+
+  typedef struct {
+    int          index;
+    logic [31:0] value;
+    real         request_ns;
+    real         ack_ns;
+    bit [2:0]    parities;
+  } counter_access_t;
+
+  function automatic string counter_name(int index);
+    string names[13] = '{"TX_PACKETS", "RX_PACKETS", "REPLAYS", "NAK_SENT", "NAK_RECEIVED", "CRC_ERRORS",
+                         "DUPLICATES", "RX_DROPS", "TABLE_FULL", "DISCARDED", "ACK_SENT", "FC_SENT", "TIMEOUTS"};
+    return names[index];
+  endfunction
+
+  function automatic int fc_words_by(int p, real at_ns);
+    int count = 0;
+    foreach (tx_fc_ns[p][i]) begin
+      if (tx_fc_ns[p][i] <= at_ns) count++;
+    end
+    return count;
+  endfunction
+
+  function automatic string line_activity(int p);
+    return $sformatf("%0d DATA, %0d ACK and %0d NAK words sent, %0d NAK words and %0d packets received",
+                     tx_data_words[p], tx_ack_words[p], tx_nak_ns[p].size(), rx_nak_ns[p].size(),
+                     sink_good[p] + sink_error_packets[p]);
+  endfunction
+
+  // parities of the core cycle count at the next three rising cfg_clk edges,
+  // called on a falling edge
+  function automatic bit [2:0] predicted_parities();
+    bit [2:0] parities;
+    for (int j = 0; j < 3; j++) begin
+      real edge_ns = $realtime + 5.0 + 10.0 * j;
+      longint rises = longint'($ceil((edge_ns - core_rise_ns) / core_rise_period_ns)) - 1;
+      parities[j] = 1'((core_cycles + rises) % 2);
+    end
+    return parities;
+  endfunction
+
+  // The access starts at the first falling cfg_clk edge, after the gap,
+  // whose predicted parities match want under mask, and records the ones
+  // that it met.
+  task automatic counter_access(int p, int index, bit write, int gap, bit [2:0] mask, bit [2:0] want,
+                                output counter_access_t access);
+    longint edge_cycles[3];
+    bit error;
+    int waited;
+
+    repeat (gap + 1) @(negedge cfg_clk);
+    while ((predicted_parities() & mask) != (want & mask) && waited < 24) begin
+      @(negedge cfg_clk);
+      waited++;
+    end
+
+    access.index = index;
+    access.request_ns = $realtime;
+    fork
+      for (int j = 0; j < 3; j++) begin
+        @(posedge cfg_clk);
+        edge_cycles[j] = core_cycles;
+      end
+    join_none
+    reg_access(write, port_status(p, TX_PACKETS + 10'(4 * index)), 32'h0, access.value, error, 1'b1);
+    access.ack_ns = reg_ack_ns;
+    for (int j = 0; j < 3; j++) begin
+      access.parities[j] = edge_cycles[j][0];
+    end
+    if (error) fail($sformatf("port %0d %s %s returned reg_error", p, write ? "write of" : "read of", counter_name(index)));
+  endtask
+
+  // Every counter but FC_SENT must read 0. FC_SENT must read the FC words
+  // that reached the pins after its base, which lies between base_from_ns
+  // and base_to_ns, and never go back.
+  //
+  // A counter that flips between two values on alternate core cycles can
+  // look steady to reads at a fixed spacing, because a cfg_clk cycle is
+  // 10.6 core cycles. With both_parities set, the rounds go on until every
+  // counter has exact reads started on odd and on even core cycle counts at
+  // each of the three rising cfg_clk edges after the start, and a read waits
+  // for a start that gives the parities still missing.
+  task automatic read_counters_quiet(int p, string phase, real base_from_ns, real base_to_ns, int min_rounds,
+                                     bit both_parities);
+    counter_access_t round_reads[$];
+    counter_access_t access;
+    bit seen[13][3][2];
+    bit [2:0] mask;
+    bit [2:0] want;
+    bit done;
+    bit have_fc;
+    logic [31:0] last_fc;
+    int low;
+    int high;
+    int reads;
+    int round;
+
+    do begin
+      for (int n = 0; n < 13; n++) begin
+        int index = (n + 5 * round) % 13;
+        bit missing;
+        missing = 1'b0;
+        for (int j = 0; j < 3; j++) begin
+          mask[j] = both_parities && (seen[index][j][0] != seen[index][j][1]);
+          want[j] = seen[index][j][0];
+          missing |= both_parities && !(seen[index][j][0] && seen[index][j][1]);
+        end
+        if (round < min_rounds || missing) begin
+          counter_access(p, index, 1'b0, (n + round) % 4, mask, want, access);
+          round_reads.push_back(access);
+        end
+      end
+      #(FC_LAG_NS);
+
+      foreach (round_reads[k]) begin
+        access = round_reads[k];
+        low = 0;
+        high = 0;
+        if (access.index == FC_SENT_INDEX) begin
+          low = fc_words_by(p, access.request_ns) - fc_words_by(p, base_to_ns);
+          high = fc_words_by(p, access.ack_ns + FC_LAG_NS) - fc_words_by(p, base_from_ns);
+          if (have_fc && access.value < last_fc) begin
+            fail($sformatf("port %0d %s: FC_SENT went back from %0d to %0d", p, phase, last_fc, access.value));
+          end
+          have_fc = 1'b1;
+          last_fc = access.value;
+        end
+        if (access.value < low || access.value > high) begin
+          fail($sformatf("port %0d %s: %s reads %0d at %0.1f ns, expected %0s", p, phase, counter_name(access.index),
+                         access.value, access.request_ns,
+                         low == high ? $sformatf("%0d", low) : $sformatf("%0d to %0d by the FC words at the pins", low, high)));
+        end
+        if (low == high) begin
+          for (int j = 0; j < 3; j++) begin
+            seen[access.index][j][access.parities[j]] = 1'b1;
+          end
+        end
+      end
+      reads += round_reads.size();
+      round_reads.delete();
+      round++;
+
+      done = 1'b1;
+      for (int index = 0; index < 13; index++) begin
+        for (int j = 0; j < 3; j++) begin
+          done &= !both_parities || (seen[index][j][0] && seen[index][j][1]);
+        end
+      end
+    end while (!(done && round >= min_rounds) && round < 10);
+
+    for (int index = 0; index < 13; index++) begin
+      for (int j = 0; j < 3; j++) begin
+        if (both_parities && !(seen[index][j][0] && seen[index][j][1])) begin
+          fail($sformatf("port %0d %s: exact reads of %s did not start on both odd and even core cycles", p, phase,
+                         counter_name(index)));
+          break;
+        end
+      end
+    end
+    $display("port %0d counters %s: %0d reads in %0d rounds, FC_SENT %0d", p, phase, reads, round, last_fc);
+  endtask
+
+  // The ports come up after a core reset with no traffic. Only FC words
+  // pass in either direction until the end, so every counter but FC_SENT
+  // holds still, first at its reset value and then at 0 after a clearing
+  // write.
+  task automatic test_counters_quiet();
+    counter_access_t access;
+    string activity[4];
+    real enabled_ns;
+    real clear_from_ns;
+    real clear_to_ns;
+    real start;
+    int fc_words;
+
+    watchdog_ns = $realtime + 60000.0;
+    core_rst_n = 1'b0;
+    #40.0;
+    @(negedge cfg_clk);
+    core_rst_n = 1'b1;
+    link_up = 4'hF;
+    for (int p = 0; p < 4; p++) begin
+      stop_traffic(p);
+      activity[p] = line_activity(p);
+    end
+    enabled_ns = $realtime;
+    for (int p = 0; p < 4; p++) begin
+      enable_port(p, 1'b1);
+    end
+    wait_all_active(4000.0);
+
+    for (int p = 0; p < 4; p++) begin
+      read_counters_quiet(p, "after bring-up", enabled_ns, enabled_ns, 1, 1'b0);
+
+      // clear FC_SENT first, just after an FC word has left
+      fc_words = tx_fc_ns[p].size();
+      start = $realtime;
+      while (tx_fc_ns[p].size() == fc_words && $realtime - start < 3000.0) #1.0;
+      if (tx_fc_ns[p].size() == fc_words) fail($sformatf("port %0d sent no FC word for 3000 ns", p));
+      for (int n = 0; n < 13; n++) begin
+        counter_access(p, (n + FC_SENT_INDEX) % 13, 1'b1, n % 4, 3'b000, 3'b000, access);
+        if (n == 0) begin
+          clear_from_ns = access.request_ns;
+          clear_to_ns = access.ack_ns + FC_LAG_NS;
+        end
+      end
+
+      read_counters_quiet(p, "after clearing", clear_from_ns, clear_to_ns, 3, 1'b1);
+    end
+
+    for (int p = 0; p < 4; p++) begin
+      if (line_activity(p) != activity[p]) begin
+        fail($sformatf("port %0d line not quiet during the counter reads: %s before, %s after", p, activity[p],
+                       line_activity(p)));
+      end
+    end
+  endtask
+
   initial begin
     string test = "workload";
     init();
@@ -3657,6 +3881,7 @@ module llr_tile_tb;
         test_registers();
         test_access_reset();
         test_answered_write_reset();
+        test_counters_quiet();
       end
       "gating_link":     test_gating(1'b0);
       "gating_software": test_gating(1'b1);
