@@ -302,7 +302,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - n/a
      - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
    * - port 12
-     - routed, filled, GDS; the frozen outline 83.16 x 166.32 um
+     - routed, filled, GDS; the frozen outline 83.16 x 166.32 um; ``SIGNOFF PASS`` in the recorded run at commit bda5dec
      - +33.0 (flow)
      - 0
      - +10.9 (flow)
@@ -312,7 +312,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 60.6% placed
      - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
    * - tile 19
-     - on port 12; routed, ECO, GDS
+     - on port 12; routed, ECO, GDS; ``SIGNOFF PASS`` in the recorded run at commit bda5dec
      - +24.5 (ECO, flow)
      - 0
      - +10.5 (ECO, flow)
@@ -357,7 +357,8 @@ the reset series and timer cases in "Reset pulse series, timer changes and four 
 The partition edge check and the abstract's cut obstructions are recorded in "Partition edges:
 the edge check, the marker at u_port1 and the cuts in the abstract". The hand-off views and
 their checks are recorded in "Hand-off views of runs port 10 and tile 15, and their checks by
-use", and the recorded run of both levels in "Recorded sign-off run at commit 6fc38ef".
+use", and the recorded runs of both levels in "Recorded sign-off run at commit 6fc38ef" and
+"Recorded sign-off run at commit bda5dec".
 
 RTL freeze and later changes
 ----------------------------
@@ -365,7 +366,7 @@ RTL freeze and later changes
 RTL freeze is declared at RTL commit 8dd470a: the design file lists and the
 partition's file list are unchanged since, and a later RTL change needs a
 reason from a report, a review or a failing test. Coverage is in CI from this
-freeze on. Two changes followed. At commit b1203c7 the scan ports are declared
+freeze on. Three changes followed. At commit b1203c7 the scan ports are declared
 in the RTL of both levels (outputs held low until the chains are stitched),
 because the tile's sign-off (run tile 6) found the partition's LEF pins missing
 from its RTL model, partition inputs that only the layout connected, and a
@@ -376,7 +377,9 @@ fired in gate simulation before reset. No functional logic changed. At commit
 clock-crossing FIFO's hand-over low for two cycles, so that a series of reset
 pulses acts as one reset, and each of the three timers expires once its count
 reaches the programmed period, so that a period lowered below the count
-applies at once.
+applies at once. At commit 2b9d7ba six faults seen at the ports were
+repaired, each with a bench case that failed before (record "Layouts of the
+repaired RTL: runs port 11 and 12, tile 16 to 19").
 
 The partition outline is 83.16 by 166.32 um (13,831 um2), computed at 58%
 utilization and a height of twice the width from the synthesized cell area
@@ -390,7 +393,7 @@ Recorded sign-off runs
 ----------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` has been run end to end as one command
-in a fresh clone from an empty build folder twice:
+in a fresh clone from an empty build folder three times:
 
 - at commit 459ad50 (layouts of runs port 7 and tile 9), in 307 minutes: 13.5
   to build both levels to GDS, 55 for the partition's whole run and 239 for
@@ -401,7 +404,13 @@ in a fresh clone from an empty build folder twice:
   to runs port 10 and tile 15), in 278 minutes: 17 to build both levels, 58
   for the partition's whole run and 204 for the tile's. Both levels were
   ``SIGNOFF PASS`` and every own check passed (record "Recorded sign-off run
-  at commit 6fc38ef").
+  at commit 6fc38ef");
+- at commit bda5dec (the repaired RTL; a clean rebuild equal to runs port 12
+  and tile 19, byte for byte but for the date fields of the tile's GDS), in
+  327 minutes: about 25 to build both levels, 72 for the partition's
+  whole run and 232 for the tile's. Both levels were ``SIGNOFF
+  PASS``; every own check passed but the partition's Liberty view, so the
+  target exited 1 (record "Recorded sign-off run at commit bda5dec").
 
 CI (``.ci/run`` in a fresh clone with an empty home folder) passed 9 of 9
 steps in 39 minutes at commit d7f594c, again at commit 4893f07 and in 38
