@@ -14,11 +14,10 @@ budgets are specified in *Mariazell-LLR specification*, and every port in
 The layout figures in this document are read from the routed layouts of run
 port 12 and run tile 19, built from the RTL and scripts of commit 24d2c3e
 (record "Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19").
-The partition passed its whole sign-off run on run port 12, and the tile has
-so far passed only sign-off's slack and electrical checks (``--only``). A
-recorded sign-off run of these layouts has not been made yet. The hand-off
-reports in ``views/reports/`` are still those of the recorded run at commit
-6fc38ef, on runs port 10 and tile 15 before the RTL repair.
+The recorded sign-off run at commit bda5dec rebuilt them, byte for byte but
+for the date fields of the tile's GDS, and gave ``SIGNOFF PASS`` at both
+levels (record "Recorded sign-off run at commit bda5dec"). The hand-off
+reports of that run are in ``views/reports/``.
 
 Outline and orientation
 =======================
@@ -269,8 +268,8 @@ Static IR drop is limited to 3% per rail over partition and tile together,
 shared as 0.8% for the partition and 2.2% for the tile (5.6 mV and 15.4 mV at
 TT). The tile's analyses take each SRAM at 4 mW, as the requirement gives.
 Run port 12 reads 0.13% on VDD and 0.16% on VSS at 28.44 mW (whole sign-off
-run). Sign-off's drop check was not run on run tile 19, and on run tile 15 it
-read 1.86% on VDD and 1.88% on VSS (sign-off ``--only``). The specification
+run), and the tile 1.86% on VDD and 1.88% on VSS (13.1 mV) at 251.7 mW, in
+the recorded run at commit bda5dec. The specification
 estimates the tile at 154 mW (220 mA). The feed model of the sign-off's drop
 check is not given in the project's documents. The placement stage's own
 analysis feeds each rail from bumps on a 50 um grid, at 12.5 um
@@ -715,9 +714,7 @@ The register map and the outcome of each access are given in
 Open items and limits
 =====================
 
-The partition passed its whole sign-off run on run port 12. The tile's whole
-run on run tile 19 has not been made, and its last ``SIGNOFF PASS`` is that
-of the recorded run at commit 6fc38ef, on the RTL before the repair. Release
+Both levels passed sign-off in the recorded run at commit bda5dec. Release
 1.0, with its own recorded run and the release bars of the sign-off command
 at each level, has not been made. These limits remain.
 
