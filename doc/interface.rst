@@ -1061,8 +1061,8 @@ the edge at which ``reg_ack`` rose. That level falls on the third
 ``core_clk`` edge after the core reset pin is asserted, so at the specified
 clocks the repeat covers a pin asserted up to 17 ns after the edge of
 ``reg_ack``. A write is thus in effect after the release whenever its
-``reg_ack`` came after the assertion. A write answered earlier is undone by
-the reset, like every register value. The core side starts no access for 28
+``reg_ack`` came after the assertion. A write answered more than that before
+the assertion is undone by the reset, like every register value. The core side starts no access for 28
 ``core_clk`` cycles after a core reset, so the register port always sees the
 reset, even a short one. A write sets a register or clears a counter, and a
 repeated write has no further effect. While the register port repeats a
