@@ -533,13 +533,6 @@ follows.
      - ACTIVE
      - dropped as stale
 
-The port numbers its episodes modulo 8. Each word carries the number through
-the transmit FIFO, and each received word takes the number of the last INIT
-that left before it arrived. An INIT_ACK is therefore also obeyed when no INIT
-has left in the last seven episodes and it follows an INIT of the episode
-eight before, which needs seven link drops, each before the INIT leaves,
-without a PCS reset.
-
 Recording takes *ptx* and *prx* from the latest recorded word. The far end's
 flag *pkept* is the AND of the ``kept`` flags of all words recorded in the
 episode, so a lost state reported once stays reported. When a recorded word

@@ -94,6 +94,7 @@ module llr_port #(
   logic        init_ack_pending;
   logic        init_sent_episode;
   logic [2:0]  episode;
+  logic [2:0]  episode_gray;
   logic        init_sent;
   logic        init_ack_sent;
   logic        set_tx_next;
@@ -256,7 +257,8 @@ module llr_port #(
     .tx_read_empty (tx_read_empty),
     .tx_read_data  (tx_read_data),
     .tx_read_pop   (tx_read_pop),
-    .tx_clear      (tx_pcs_busy)
+    .tx_clear      (tx_pcs_busy),
+    .episode_gray  (episode_gray)
   );
 
   // each fifo leaves the status of its pcs side open
@@ -599,6 +601,7 @@ module llr_port #(
     .init_pending     (init_pending),
     .init_sent_episode(init_sent_episode),
     .episode          (episode),
+    .episode_gray     (episode_gray),
     .init_ack_pending (init_ack_pending),
     .init_sent        (init_sent),
     .init_ack_sent    (init_ack_sent),

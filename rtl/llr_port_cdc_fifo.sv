@@ -26,14 +26,14 @@ module llr_port_cdc_fifo #(
   logic [3:0] write_gray_sync;
   logic [3:0] read_gray_sync;
 
-  logic write_hold;
-  logic write_ack_pipe;
-  logic write_ack;
-  logic write_ack_low_seen;
-  logic read_hold;
-  logic read_ack_pipe;
-  logic read_ack;
-  logic read_ack_low_seen;
+  logic       write_hold;
+  logic [2:0] write_ack_pipe;
+  logic       write_ack;
+  logic       write_ack_low_seen;
+  logic       read_hold;
+  logic [2:0] read_ack_pipe;
+  logic       read_ack;
+  logic       read_ack_low_seen;
 
   logic read_hold_in_write;
   logic read_ack_in_write;
@@ -41,7 +41,9 @@ module llr_port_cdc_fifo #(
   logic write_ack_in_read;
 
   logic write_clear;
+  logic write_clear_late;
   logic read_clear;
+  logic read_clear_late;
 
   // unit reset handshake
   llr_sync #(.WIDTH(2)) u_read_to_write (
@@ -61,19 +63,21 @@ module llr_port_cdc_fifo #(
   // A release keeps the hold low for a second cycle even under a new reset,
   // since the other clock can miss a single low cycle and would then keep
   // its acknowledge high for good.
+  // The acknowledge rises two cycles after the own pointer is cleared, so the
+  // other side sees the pointer at 0 before it may leave its hold.
   always_ff @(posedge write_clk) begin
     if (!write_rst_n) begin
       write_hold <= write_hold | ~write_ack_low_seen | ~read_ack_in_write;
       write_ack_low_seen <= (write_hold & write_ack_low_seen) | ~read_ack_in_write;
-      write_ack_pipe <= 1'b0;
+      write_ack_pipe <= '0;
       write_ack <= 1'b0;
     end else begin
       write_ack_low_seen <= write_hold & (write_ack_low_seen | ~read_ack_in_write);
       if (write_hold && write_ack_low_seen && read_ack_in_write) begin
         write_hold <= 1'b0;
       end
-      write_ack_pipe <= read_hold_in_write;
-      write_ack <= write_ack_pipe & read_hold_in_write;
+      write_ack_pipe <= {write_ack_pipe[1:0], 1'b1} & {3{read_hold_in_write}};
+      write_ack <= write_ack_pipe[2] & read_hold_in_write;
     end
   end
 
@@ -81,22 +85,34 @@ module llr_port_cdc_fifo #(
     if (!read_rst_n) begin
       read_hold <= read_hold | ~read_ack_low_seen | ~write_ack_in_read;
       read_ack_low_seen <= (read_hold & read_ack_low_seen) | ~write_ack_in_read;
-      read_ack_pipe <= 1'b0;
+      read_ack_pipe <= '0;
       read_ack <= 1'b0;
     end else begin
       read_ack_low_seen <= read_hold & (read_ack_low_seen | ~write_ack_in_read);
       if (read_hold && read_ack_low_seen && write_ack_in_read) begin
         read_hold <= 1'b0;
       end
-      read_ack_pipe <= write_hold_in_read;
-      read_ack <= read_ack_pipe & write_hold_in_read;
+      read_ack_pipe <= {read_ack_pipe[1:0], 1'b1} & {3{write_hold_in_read}};
+      read_ack <= read_ack_pipe[2] & write_hold_in_read;
     end
   end
 
+  // A pointer is cleared two cycles after the hold that orders it, so the
+  // other side sees the hold before the jump to 0, whatever the skew between
+  // the two crossing paths within their bound of one core period.
   assign write_clear = write_hold | read_hold_in_write;
   assign read_clear = read_hold | write_hold_in_read;
-  assign write_busy = write_clear;
-  assign read_busy = read_clear;
+
+  always_ff @(posedge write_clk) begin
+    write_clear_late <= write_clear;
+  end
+
+  always_ff @(posedge read_clk) begin
+    read_clear_late <= read_clear;
+  end
+
+  assign write_busy = write_clear | write_clear_late;
+  assign read_busy = read_clear | read_clear_late;
 
   // write side
   llr_sync #(.WIDTH(4)) u_read_pointer_sync (
@@ -114,15 +130,13 @@ module llr_port_cdc_fifo #(
   assign read_binary_in_write[1] = ^read_gray_sync[3:1];
   assign read_binary_in_write[0] = ^read_gray_sync[3:0];
 
-  assign write_full = write_clear | (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
-  assign write_count = write_clear ? 4'd8 : write_binary - read_binary_in_write;
+  assign write_full = write_busy | (write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]});
+  assign write_count = write_busy ? 4'd8 : write_binary - read_binary_in_write;
   assign write_enable = write_valid & ~write_full;
   assign write_binary_next = write_binary + 4'd1;
 
-  // A pointer is cleared only from the hold, a cycle after the hold is
-  // launched, so the other side sees the hold no later than the jump to 0.
   always_ff @(posedge write_clk) begin
-    if (write_clear) begin
+    if (write_clear_late) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write_enable) begin
@@ -146,12 +160,12 @@ module llr_port_cdc_fifo #(
 
   logic [3:0] read_binary_next;
 
-  assign read_empty = read_clear | (read_gray == write_gray_sync);
+  assign read_empty = read_busy | (read_gray == write_gray_sync);
   assign read_data = memory[read_binary[2:0]];
   assign read_binary_next = read_binary + 4'd1;
 
   always_ff @(posedge read_clk) begin
-    if (read_clear) begin
+    if (read_clear_late) begin
       read_binary <= '0;
       read_gray <= '0;
     end else if (read_pop && !read_empty) begin

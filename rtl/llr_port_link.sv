@@ -21,6 +21,7 @@ module llr_port_link
   output logic        init_pending,
   output logic        init_sent_episode,
   output logic [2:0]  episode,
+  output logic [2:0]  episode_gray,
   output logic        init_ack_pending,
   input  logic        init_sent,
   input  logic        init_ack_sent,
@@ -114,8 +115,10 @@ module llr_port_link
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       episode <= 3'd0;
+      episode_gray <= 3'd0;
     end else if (episode_start) begin
       episode <= episode + 3'd1;
+      episode_gray <= (episode + 3'd1) ^ ((episode + 3'd1) >> 1);
     end
   end
 

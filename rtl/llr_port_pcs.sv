@@ -23,7 +23,9 @@ module llr_port_pcs
   input  logic         tx_read_empty,
   input  logic [260:0] tx_read_data,
   output logic         tx_read_pop,
-  input  logic         tx_clear
+  input  logic         tx_clear,
+
+  input  logic [2:0]   episode_gray
 );
 
   // receive port registers
@@ -39,6 +41,20 @@ module llr_port_pcs
   logic [2:0] init_left_episode;
   logic       rx_init_left;
   logic [2:0] rx_init_episode;
+
+  // current episode of the core side
+  logic [2:0] episode_gray_sync;
+  logic [2:0] episode;
+
+  llr_sync #(.WIDTH(3)) u_episode_sync (
+    .clk(pcs_clk),
+    .d  (episode_gray),
+    .q  (episode_gray_sync)
+  );
+
+  assign episode[2] = episode_gray_sync[2];
+  assign episode[1] = ^episode_gray_sync[2:1];
+  assign episode[0] = ^episode_gray_sync[2:0];
 
   always_ff @(posedge pcs_clk) begin
     rx_data <= pcs_rx_data;
@@ -108,6 +124,10 @@ module llr_port_pcs
   end
 
   // INIT words leaving the pins
+  // An episode in which no INIT leaves must still void the record of an
+  // earlier one, or the 3-bit number matches again eight episodes later.
+  // Episodes start at least two core cycles apart, so the synchronized number
+  // never passes a full wrap between two pcs_clk edges.
   always_ff @(posedge pcs_clk) begin
     if (!pcs_rst_n || tx_clear) begin
       tx_init <= 1'b0;
@@ -120,6 +140,8 @@ module llr_port_pcs
       if (pcs_tx_valid && pcs_tx_ready && tx_init) begin
         init_left <= 1'b1;
         init_left_episode <= tx_episode;
+      end else if (init_left_episode != episode) begin
+        init_left <= 1'b0;
       end
     end
   end

@@ -106,12 +106,17 @@ reason = "flops become scan flops at the floorplan and are stitched into chains 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.write_gray*", "*.read_gray*"]
-reason = "Gray-coded FIFO pointers, one bit changes per step. A reset clears a pointer only from the hold, one cycle of its own clock after the hold is launched, so the other side is holding, and neither reads nor writes, before the jump to 0 can reach it"
+reason = "Gray-coded FIFO pointers, one bit changes per step. A reset clears a pointer only from the hold, two cycles of its own clock after the hold is launched, and the acknowledge rises two cycles after the clear. With every crossing path bounded at one core period (941 ps) and up to 80 ps of skew between the launching flops, the hold reaches the other side at least 861 ps before the jump to 0, and the jump at least 861 ps before the acknowledge, so the other side is holding, and neither reads nor writes, while the jump passes"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.write_hold*", "*.write_ack*", "*.read_hold*", "*.read_ack*"]
 reason = "reset hand-over levels of each FIFO, independent bits"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.episode_gray*"]
+reason = "Gray-coded episode number, one bit changes per episode, and episodes start at least two core cycles apart"
 
 [[crossing]]
 scheme = "qualified"
