@@ -195,7 +195,6 @@ while {[llength $swaps] < $max_swaps} {
   if {$end eq ""} {
     break
   }
-  lappend endpoints $endpoint
   set swapped ""
   # the buffer on the data path with the most to gain comes first: the slowest flavour
   foreach point [get_property $end points] {
@@ -217,9 +216,12 @@ while {[llength $swaps] < $max_swaps} {
       set swapped $inst
     }
   }
+  # a path with no buffer left to swap is listed and left to sign-off
   if {$swapped eq ""} {
-    error "no buffer left to speed up on the path to $endpoint ([get_property $end slack] ps)"
+    dict set left $endpoint [list [get_property $end slack] [hold_slack $endpoint]]
+    continue
   }
+  lappend endpoints $endpoint
   set old [[$swapped getMaster] getName]
   set new [faster $old]
   $swapped swapMaster [$db findMaster $new]
