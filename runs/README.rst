@@ -321,6 +321,26 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - n/a
      - n/a
      - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
+   * - port 13
+     - routed, filled, GDS; the frozen outline
+     - +23.0
+     - 0
+     - +6.2
+     - 0
+     - 0 router
+     - 8,934.4
+     - 64.6%
+     - Layouts of the episode and FIFO reset repair: runs port 13 and tile 20
+   * - tile 20
+     - on port 13; routed, ECO, GDS
+     - +13.9
+     - 0
+     - +10.7
+     - 0
+     - 0 router
+     - 6,000.3 outside the macros
+     - n/a
+     - Layouts of the episode and FIFO reset repair: runs port 13 and tile 20
 
 The runs port 1, port 2 and tile 1 to tile 4 were made on netlists synthesized
 from RTL that was not yet committed (about 06:55, before commit 55ccfe7), with
@@ -348,6 +368,9 @@ commit bf1975f, port 9 of commit 59adb94, port 10 of commit 2ace6e2, tile 13
 of commit 59adb94 and tile 15 of commit 2ace6e2, which with the RTL is the tree of
 commit 491454f (tile 14, stopped in its clock
 stage for the new abstract, is not listed); their record is "Budget latencies, partition constraints and the new abstract: runs port 8 to 10 and tile 13 to 15".
+Port 13 was made from commit 89e72e5, and tile 20 from commit 01b8323 on
+port 13 (its first build, from commit 89e72e5, stopped in the ECO stage);
+their slacks are sign-off's slack check on their final DEFs.
 
 Synthesis runs are recorded in "Trial synthesis and table depth".
 
