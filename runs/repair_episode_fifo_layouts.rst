@@ -28,10 +28,11 @@ flow's own reading of the same paths was +9.75 ps.
 Tile
 ----
 
-The tile's ECO stage stopped on the first build::
+The tile's ECO stage stopped on the first build, with no buffer left to
+speed up on the path to ``u_port3/xbar_rx_ready`` (the router's log lines are
+in ``tools/tile_layout_log.rst``)::
 
     eco: before, setup 9.41 ps at ss, hold 10.86 ps at ff
-    Error: eco.tcl, 228 no buffer left to speed up on the path to u_port3/xbar_rx_ready (9.409301 ps)
 
 The path is the tile pin ``xbar3_rx_ready``, its port buffer (already
 ``BUFx6f_ASAP7_75t_SL``) and the partition pin, so no swap can help it. Its
