@@ -52,6 +52,9 @@ package llr_bench;
   // inside a packet
   int far_end_pause[4];
 
+  // tx_ready held low for this long after the next INIT leaves the tile
+  real ready_hold_ns[4];
+
   // switch-core sink state
   int sink_good[4];
   int sink_good_words[4];

@@ -28,6 +28,7 @@ module llr_link_partner #(
   line_word_t in_line[$];
   longint cycle;
   int ready_phase;
+  real ready_hold_until_ns;
   int send_phase;
   bit link_seen;
 
@@ -456,6 +457,10 @@ module llr_link_partner #(
     // words leaving the tile
     if (tx_valid && tx_ready && link_up) begin
       observe_tx(tx_data, tx_sop, tx_eop);
+      if (tx_sop && tx_kind == TYPE_INIT && ready_hold_ns[PORT] > 0.0) begin
+        ready_hold_until_ns = $realtime + ready_hold_ns[PORT];
+        ready_hold_ns[PORT] = 0.0;
+      end
       data = tx_data;
       if (!faulted_out(data, tx_sop, tx_eop)) begin
         entry.due = cycle + line_delay_cycles;
@@ -561,7 +566,7 @@ module llr_link_partner #(
     end
 
     ready_phase = (ready_phase + 1) % 17;
-    tx_ready <= ready_phase != 16;
+    tx_ready <= ready_phase != 16 && $realtime >= ready_hold_until_ns;
   end
 
 endmodule

@@ -12,6 +12,8 @@ module llr_tile_tb;
   logic [3:0] pcs_rst_n = 4'b0;
   logic       scan_en = 1'b0;
   logic [3:0] link_up = 4'b0;
+  logic [3:0] link_cut = 4'b0;
+  logic [3:0] pcs_link_up;
   real        core_period_ns = 0.941;
 
   // switch-core side
@@ -54,6 +56,9 @@ module llr_tile_tb;
   logic        reg_ack;
   logic [31:0] reg_rdata;
   logic        reg_error;
+
+  // A cut drops the tile's receive link alone, while the far end keeps its own.
+  assign pcs_link_up = link_up & ~link_cut;
 
   llr_tile dut (
     .core_clk(core_clk),
@@ -193,7 +198,7 @@ module llr_tile_tb;
     .pcs0_rx_valid(pcs_rx_valid[0]),
     .pcs0_rx_sop(pcs_rx_sop[0]),
     .pcs0_rx_eop(pcs_rx_eop[0]),
-    .pcs0_rx_link_up(link_up[0]),
+    .pcs0_rx_link_up(pcs_link_up[0]),
     .pcs0_tx_data(pcs_tx_data[0]),
     .pcs0_tx_valid(pcs_tx_valid[0]),
     .pcs0_tx_sop(pcs_tx_sop[0]),
@@ -203,7 +208,7 @@ module llr_tile_tb;
     .pcs1_rx_valid(pcs_rx_valid[1]),
     .pcs1_rx_sop(pcs_rx_sop[1]),
     .pcs1_rx_eop(pcs_rx_eop[1]),
-    .pcs1_rx_link_up(link_up[1]),
+    .pcs1_rx_link_up(pcs_link_up[1]),
     .pcs1_tx_data(pcs_tx_data[1]),
     .pcs1_tx_valid(pcs_tx_valid[1]),
     .pcs1_tx_sop(pcs_tx_sop[1]),
@@ -213,7 +218,7 @@ module llr_tile_tb;
     .pcs2_rx_valid(pcs_rx_valid[2]),
     .pcs2_rx_sop(pcs_rx_sop[2]),
     .pcs2_rx_eop(pcs_rx_eop[2]),
-    .pcs2_rx_link_up(link_up[2]),
+    .pcs2_rx_link_up(pcs_link_up[2]),
     .pcs2_tx_data(pcs_tx_data[2]),
     .pcs2_tx_valid(pcs_tx_valid[2]),
     .pcs2_tx_sop(pcs_tx_sop[2]),
@@ -223,7 +228,7 @@ module llr_tile_tb;
     .pcs3_rx_valid(pcs_rx_valid[3]),
     .pcs3_rx_sop(pcs_rx_sop[3]),
     .pcs3_rx_eop(pcs_rx_eop[3]),
-    .pcs3_rx_link_up(link_up[3]),
+    .pcs3_rx_link_up(pcs_link_up[3]),
     .pcs3_tx_data(pcs_tx_data[3]),
     .pcs3_tx_valid(pcs_tx_valid[3]),
     .pcs3_tx_sop(pcs_tx_sop[3]),
@@ -238,8 +243,9 @@ module llr_tile_tb;
     .reg_error(reg_error)
   );
 
-  // INIT order after pcs resets, armed by its own test
+  // INIT order after pcs resets and link cuts, each armed by its own test
   bit init_order_watch;
+  bit cut_order_watch;
   int early_init_acks[4];
 
   // switch core and far end of each port
@@ -302,21 +308,24 @@ module llr_tile_tb;
       end
     end
 
-    // After a pcs reset the port may complete its episode only on an
-    // INIT_ACK sampled at pcs_rx at a later edge than the one at which its
-    // INIT left pcs_tx. The FC word that follows every completion, and any
-    // sop taken at xbar_tx, show that it has completed.
+    // After a pcs reset or a rise of the receive link the port may complete
+    // its episode only on an INIT_ACK sampled at pcs_rx at a later edge than
+    // the one at which its INIT left pcs_tx. The FC word that follows every
+    // completion, and any sop taken at xbar_tx, show that it has completed.
     longint order_edge;
     longint order_init_edge;
     bit     order_armed;
     bit     order_answered;
+    bit     order_link;
+    string  order_cause;
     real    order_init_ns;
     real    order_early_ns;
     always @(posedge pcs_clk[p]) begin
       int kind;
       order_edge++;
-      if (!pcs_rst_n[p]) begin
-        order_armed = init_order_watch;
+      if (!pcs_rst_n[p] || (cut_order_watch && pcs_link_up[p] && !order_link)) begin
+        order_armed = pcs_rst_n[p] ? cut_order_watch : init_order_watch;
+        order_cause = pcs_rst_n[p] ? "a rise of the receive link" : "a pcs reset";
         order_init_edge = -1;
         order_answered = 1'b0;
         order_early_ns = -1.0;
@@ -335,19 +344,20 @@ module llr_tile_tb;
             order_init_edge = order_edge;
             order_init_ns = $realtime;
           end else if ((kind == TYPE_FC || kind == TYPE_DATA) && !order_answered) begin
-            fail($sformatf("port %0d sent a word of type %0d after a pcs reset with no INIT_ACK received after its INIT (%s, INIT_ACK before it at %0.1f ns)",
-                           p, kind, order_init_edge < 0 ? "no INIT yet" : $sformatf("INIT at %0.1f ns", order_init_ns),
+            fail($sformatf("port %0d sent a word of type %0d after %s with no INIT_ACK received after its INIT (%s, INIT_ACK before it at %0.1f ns)",
+                           p, kind, order_cause, order_init_edge < 0 ? "no INIT yet" : $sformatf("INIT at %0.1f ns", order_init_ns),
                            order_early_ns));
             order_answered = 1'b1;
           end
         end
       end
+      order_link = pcs_link_up[p];
     end
 
     always @(posedge core_clk) begin
       if (order_armed && pcs_rst_n[p] && !order_answered && xbar_tx_valid[p] && xbar_tx_ready[p] && xbar_tx_sop[p]) begin
-        fail($sformatf("port %0d took a sop at xbar_tx after a pcs reset with no INIT_ACK received after its INIT (%s, INIT_ACK before it at %0.1f ns)",
-                       p, order_init_edge < 0 ? "no INIT yet" : $sformatf("INIT at %0.1f ns", order_init_ns),
+        fail($sformatf("port %0d took a sop at xbar_tx after %s with no INIT_ACK received after its INIT (%s, INIT_ACK before it at %0.1f ns)",
+                       p, order_cause, order_init_edge < 0 ? "no INIT yet" : $sformatf("INIT at %0.1f ns", order_init_ns),
                        order_early_ns));
         order_answered = 1'b1;
       end
@@ -3328,6 +3338,115 @@ module llr_tile_tb;
     drain_and_check(4'h1, 4000.0);
   endtask
 
+  // INIT_ACK of an earlier episode after link cuts
+
+  function automatic real first_answer_after(real after_ns);
+    for (int i = 0; i < rx_init_ack_ns[0].size(); i++) begin
+      if (rx_init_ack_ns[0][i] > after_ns) return rx_init_ack_ns[0][i];
+    end
+    return -1.0;
+  endfunction
+
+  // Both ends drop and return, and the INIT of the new episode leaves with
+  // tx_ready then held low. The tile's receive link alone is cut count times,
+  // 12 ns low and 12 ns high, before the far end's answer to that INIT
+  // arrives, so the answer meets the last episode with its INIT still held
+  // at the pins. The port must drop it and complete only on the answer to
+  // the INIT that leaves once tx_ready returns.
+  task automatic stale_answer_round(int count);
+    int inits;
+    int reads;
+    real start;
+    real hold_ns;
+    real init_ns;
+    real rise_ns;
+    real stale_ns;
+    real left_ns;
+    real active_ns = -1.0;
+    real took;
+    logic [31:0] rdata;
+    bit error;
+
+    hold_ns = 2.0 * real'(line_delay_cycles) * PCS_PERIOD_NS + 400.0;
+    start_traffic(0, 8);
+    #1500.0;
+
+    // drop at both ends
+    inits = tx_init_ns[0].size();
+    ready_hold_ns[0] = hold_ns;
+    pcs_falling_edge(0);
+    link_up[0] = 1'b0;
+    wait_gate(0, 1'b0, 3000.0);
+    #200.0;
+    pcs_falling_edge(0);
+    link_up[0] = 1'b1;
+    start = $realtime;
+    while (tx_init_ns[0].size() == inits && $realtime - start < 3000.0) pcs_falling_edge(0);
+    if (tx_init_ns[0].size() == inits) begin
+      fail($sformatf("port 0 sent no INIT within 3000 ns of the link's return (%0d cuts)", count));
+      ready_hold_ns[0] = 0.0;
+      return;
+    end
+    init_ns = tx_init_ns[0][inits];
+
+    // LINK must not read ACTIVE before an answer to the last INIT arrives
+    fork
+      begin
+        repeat (4) pcs_falling_edge(0);
+        for (int k = 0; k < count; k++) begin
+          link_cut[0] = 1'b1;
+          repeat (10) pcs_falling_edge(0);
+          link_cut[0] = 1'b0;
+          rise_ns = $realtime;
+          repeat (10) pcs_falling_edge(0);
+        end
+      end
+      begin
+        start = $realtime;
+        while (!(tx_init_ns[0].size() > inits + 1 && first_answer_after(tx_init_ns[0][inits + 1]) > 0.0)
+               && $realtime - start < hold_ns + 2000.0) begin
+          reg_access(1'b0, port_status(0, LINK), '0, rdata, error);
+          reads++;
+          if (!error && rdata[1:0] == 2'd2 && active_ns < 0.0
+              && !(tx_init_ns[0].size() > inits + 1 && first_answer_after(tx_init_ns[0][inits + 1]) > 0.0)) begin
+            active_ns = $realtime;
+          end
+        end
+      end
+    join
+
+    stale_ns = first_answer_after(init_ns);
+    left_ns = tx_init_ns[0].size() > inits + 1 ? tx_init_ns[0][inits + 1] : -1.0;
+    $display("port 0, %0d link cuts: INIT left at %0.1f ns, last cut ended at %0.1f ns, its answer arrived at %0.1f ns, next INIT left at %0.1f ns, %0d LINK reads",
+             count, init_ns, rise_ns, stale_ns, left_ns, reads);
+    if (left_ns < init_ns + hold_ns || stale_ns < rise_ns || stale_ns > left_ns) begin
+      fail($sformatf("port 0, %0d link cuts: the INIT_ACK did not arrive between the last cut and the next INIT, the case missed",
+                     count));
+    end
+    if (active_ns >= 0.0) begin
+      fail($sformatf("port 0 LINK read ACTIVE at %0.1f ns, after %0d link cuts, on the INIT_ACK of %0.1f ns that answers the INIT of %0.1f ns, before the INIT of the last episode left at %0.1f ns",
+                     active_ns, count, stale_ns, init_ns, left_ns));
+    end
+    wait_active(0, 3000.0, took);
+    #1000.0;
+    drain_and_check(4'h1, 4000.0);
+  endtask
+
+  // Counts of 8 and 16 bring a three-bit episode number back to the one of
+  // the stale answer, and 7 and 9 do not. The 16 cuts need a longer line to
+  // fit before the answer.
+  task automatic test_stale_answer();
+    watchdog_ns = $realtime + 40000.0;
+    cut_order_watch = 1'b1;
+    stale_answer_round(7);
+    stale_answer_round(8);
+    stale_answer_round(9);
+    line_delay_cycles = 240;
+    stale_answer_round(16);
+    line_delay_cycles = 119;
+    cut_order_watch = 1'b0;
+  endtask
+
   // A NAK word from the far end takes a bit error that turns it into a DATA
   // header with a bad header check. The port NAKs, but the far end has
   // nothing to send, so the NAK stays outstanding. Its FC words must still
@@ -3876,6 +3995,7 @@ module llr_tile_tb;
       "link_down": begin
         test_link_down();
         test_resync_replay();
+        test_stale_answer();
       end
       "registers": begin
         test_registers();
