@@ -42,18 +42,45 @@ module llr_port_cdc_fifo_tb;
   real write_period_ns = 1.2047;
   real read_period_ns = 0.941;
 
+  // edges kept on absolute times, so that no rounding adds up over a sweep
+  real write_rise_ns = 1.2047 / 2.0;
+
   initial begin
     forever begin
-      #(write_period_ns / 2.0) write_clk = ~write_clk;
+      #(write_rise_ns - $realtime) write_clk = 1'b1;
+      #(write_period_ns / 2.0) write_clk = 1'b0;
+      write_rise_ns += write_period_ns;
     end
   end
 
+  // The read clock can be moved to a chosen phase of the write clock. The
+  // next rising edge is then delayed, never advanced, so no pulse is short.
+  real read_rise_ns = 0.37 + 0.941 / 2.0;
+  real read_align_ns = -1.0;
+
   initial begin
-    #0.37;
     forever begin
-      #(read_period_ns / 2.0) read_clk = ~read_clk;
+      #(read_rise_ns - $realtime) read_clk = 1'b1;
+      #(read_period_ns / 2.0) read_clk = 1'b0;
+      read_rise_ns += read_period_ns;
+      if (read_align_ns >= 0.0) begin
+        while (read_align_ns < $realtime + read_period_ns / 2.0) begin
+          read_align_ns += read_period_ns;
+        end
+        read_rise_ns = read_align_ns;
+        read_align_ns = -1.0;
+      end
     end
   end
+
+  // Read edges offset_ns after a write edge, plus whole read periods. The
+  // move is done within 8 write cycles, and the task returns on the eighth
+  // write edge, so the caller always meets the same phase.
+  task automatic align_read_clock(real offset_ns);
+    @(posedge write_clk);
+    read_align_ns = $realtime + offset_ns;
+    repeat (8) @(posedge write_clk);
+  endtask
 
   int failures;
   string first_failure = "";
@@ -84,7 +111,13 @@ module llr_port_cdc_fifo_tb;
   bit  writing;
   int  write_percent = 70;
   int  pop_percent = 85;
+  int  write_quota = -1;
   int  stale_pops;
+  int  lost_words;
+
+  // a sweep reports its settings once, with the first fault it met
+  bit    sweeping;
+  string sweep_fault = "";
 
   always @(posedge write_clk) begin
     bit accepted;
@@ -99,8 +132,11 @@ module llr_port_cdc_fifo_tb;
         live.push_back(write_data);
       end
       next_word++;
+      if (write_quota > 0) begin
+        write_quota--;
+      end
     end
-    write_valid <= writing && write_rst_n && random(100) < write_percent;
+    write_valid <= writing && write_rst_n && write_quota != 0 && random(100) < write_percent;
     write_data <= next_word;
   end
 
@@ -119,7 +155,11 @@ module llr_port_cdc_fifo_tb;
         end else begin
           why = $sformatf("where word %0d was due", live[0]);
         end
-        fail($sformatf("popped word %0d, %s", read_data, why));
+        if (!sweeping) begin
+          fail($sformatf("popped word %0d, %s", read_data, why));
+        end else if (sweep_fault == "") begin
+          sweep_fault = $sformatf("popped word %0d, %s", read_data, why);
+        end
       end
     end
     read_pop <= read_rst_n && random(100) < pop_percent;
@@ -172,7 +212,13 @@ module llr_port_cdc_fifo_tb;
       @(posedge read_clk);
     end
     if (live.size() != 0) begin
-      fail($sformatf("%s: %0d words never popped", what, live.size()));
+      lost_words += live.size();
+      if (!sweeping) begin
+        fail($sformatf("%s: %0d words never popped", what, live.size()));
+      end else if (sweep_fault == "") begin
+        sweep_fault = $sformatf("%s: %0d words never popped", what, live.size());
+      end
+      live.delete();
     end
     repeat (4) @(posedge read_clk);
   endtask
@@ -189,6 +235,7 @@ module llr_port_cdc_fifo_tb;
     write_period_ns = receive ? 1.2047 : 0.941;
     read_period_ns = receive ? 0.941 : 1.2047;
     llr_skew::late_bits.delete();
+    llr_skew::late_ns_by.delete();
     if (skew == 1) begin
       sync_name = write_side ? "u_write_to_read" : "u_read_to_write";
       llr_skew::late_bits[sync_name] = 32'h2;
@@ -232,6 +279,95 @@ module llr_port_cdc_fifo_tb;
     end
   endtask
 
+  // phase sweeps
+
+  localparam int PHASES = 121;
+  localparam real SWEEP_LATE_NS[3] = '{0.9, 1.0, 1.1};
+
+  task automatic wait_quota(string what);
+    real start = $realtime;
+    writing = 1'b1;
+    while (write_quota != 0 && $realtime - start < 100.0) begin
+      @(posedge write_clk);
+    end
+    if (write_quota != 0) begin
+      fail($sformatf("%s: %0d words not written within 100 ns", what, write_quota));
+    end
+  endtask
+
+  // One skewed synchronizer, either the hold bit of the side in reset or the
+  // pointer that comes back to it, and each phase of the read clock against
+  // the write clock at the reset. The pointer stops at 1 to 15 words, and a
+  // reset of 4 cycles follows the move of the read clock.
+  // Pops are made whenever the fifo shows a word, so that a stale one is
+  // never missed. The words written after the hand-over must come out once
+  // each.
+  task automatic sweep_setting(bit receive, bit write_side, bit pointer, real late);
+    string sync_name;
+    string bit_name;
+    string first = "";
+    int late_before;
+    int stale_before;
+    int lost_before;
+    int faulty;
+    real offset;
+
+    write_period_ns = receive ? 1.2047 : 0.941;
+    read_period_ns = receive ? 0.941 : 1.2047;
+    if (pointer) begin
+      sync_name = write_side ? "u_read_pointer_sync" : "u_write_pointer_sync";
+      bit_name = write_side ? "read pointer" : "write pointer";
+    end else begin
+      sync_name = write_side ? "u_write_to_read" : "u_read_to_write";
+      bit_name = write_side ? "write hold" : "read hold";
+    end
+    llr_skew::late_bits.delete();
+    llr_skew::late_ns_by.delete();
+    llr_skew::late_bits[sync_name] = pointer ? 32'hF : 32'h2;
+    llr_skew::late_ns_by[sync_name] = late;
+    late_before = late_count(sync_name);
+    setting = $sformatf("%s clocks, %s-side resets, %s %0.2f ns late", receive ? "receive" : "transmit",
+                        write_side ? "write" : "read", bit_name, late);
+
+    sweeping = 1'b1;
+    pop_percent = 100;
+    for (int phase = 0; phase < PHASES; phase++) begin
+      stale_before = stale_pops;
+      lost_before = lost_words;
+      sweep_fault = "";
+      offset = read_period_ns * real'(phase) / real'(PHASES);
+      write_quota = 1 + phase % 15;
+      wait_quota($sformatf("phase %0d", phase));
+      if (write_side) begin
+        drain($sformatf("before phase %0d", phase));
+      end
+      align_read_clock(offset);
+      reset_side(write_side, 4);
+      wait_handover($sformatf("phase %0d", phase));
+      write_quota = 6;
+      wait_quota($sformatf("after phase %0d", phase));
+      drain($sformatf("after phase %0d", phase));
+      if (stale_pops != stale_before || lost_words != lost_before) begin
+        faulty++;
+        if (first == "") begin
+          first = $sformatf("phase %0d (read edges %0.3f ns after a write edge): %s", phase, offset, sweep_fault);
+        end
+      end
+    end
+    sweeping = 1'b0;
+    pop_percent = 85;
+    write_quota = -1;
+
+    $display("%s: %0d read-clock phases, %0d with a stale or lost word, %0d late captures of the skewed bits",
+             setting, PHASES, faulty, late_count(sync_name) - late_before);
+    if (faulty != 0) begin
+      fail($sformatf("stale or lost words at %0d of %0d phases, first at %s", faulty, PHASES, first));
+    end
+    if (late_count(sync_name) == late_before) begin
+      fail("no bit was taken one edge late");
+    end
+  endtask
+
   initial begin
     repeat (6) @(posedge write_clk);
     write_rst_n = 1'b1;
@@ -241,6 +377,15 @@ module llr_port_cdc_fifo_tb;
       for (int write_side = 1; write_side >= 0; write_side--) begin
         for (int skew = 0; skew < 3; skew++) begin
           run_setting(1'(receive), 1'(write_side), skew);
+        end
+      end
+    end
+    for (int receive = 1; receive >= 0; receive--) begin
+      for (int write_side = 1; write_side >= 0; write_side--) begin
+        for (int pointer = 0; pointer < 2; pointer++) begin
+          foreach (SWEEP_LATE_NS[k]) begin
+            sweep_setting(1'(receive), 1'(write_side), 1'(pointer), SWEEP_LATE_NS[k]);
+          end
         end
       end
     end

@@ -4,18 +4,25 @@ package llr_skew;
   timeprecision 1ps;
 
   // Bits of each synchronizer, by instance name, that reach its first stage
-  // late. The 0.9 ns stays within the crossing's skew bound of 941 ps.
+  // late, and how late. An instance without its own delay takes late_ns.
+  // The 0.9 ns stays within the crossing's skew bound of 941 ps, while the
+  // partition's 80 ps of clock skew can add up to about 1.02 ns.
   logic [31:0] late_bits[string];
+  real late_ns_by[string];
   real late_ns = 0.9;
 
   // captures in which a late bit was taken one edge after its change
   int late_captures[string];
 
+  function automatic real delay_of(string name);
+    return late_ns_by.exists(name) ? late_ns_by[name] : late_ns;
+  endfunction
+
 endpackage
 
 // Stand-in for llr_sync in the fifo testbench. A chosen bit reaches the first
-// stage late_ns after its change, so a change that lands within that window
-// before an edge is taken one destination edge late.
+// stage its instance's delay after its change, so a change that lands within
+// that window before an edge is taken one destination edge late.
 module llr_sync #(
   parameter int WIDTH = 1
 ) (
@@ -46,7 +53,7 @@ module llr_sync #(
   end
 
   always @(d) begin
-    skewed <= #(llr_skew::late_ns) d;
+    skewed <= #(llr_skew::delay_of(name)) d;
   end
 
   always @(posedge clk) begin
