@@ -12,12 +12,13 @@ budgets are specified in *Mariazell-LLR specification*, and every port in
 *Mariazell-LLR ports and registers*.
 
 The layout figures in this document are read from the routed layouts of run
-port 12 and run tile 19, built from the RTL and scripts of commit 24d2c3e
-(record "Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19").
-The recorded sign-off run at commit bda5dec rebuilt them, byte for byte but
-for the date fields of the tile's GDS, and gave ``SIGNOFF PASS`` at both
-levels (record "Recorded sign-off run at commit bda5dec"). The hand-off
-reports of that run are in ``views/reports/``.
+port 13 and run tile 20, built from the RTL and scripts of commit 01b8323
+(record "Layouts of the episode and FIFO reset repair: runs port 13 and tile
+20"). The recorded sign-off run at commit 49d7829 ran on the same layouts,
+byte for byte, and gave ``SIGNOFF PASS`` for the partition. The tile's part
+of that run is not yet in these notes, so the tile's sign-off drop and power
+and the hand-off reports in ``views/reports/`` are still those of the
+recorded run at commit bda5dec, on run tile 19.
 
 Outline and orientation
 =======================
@@ -28,7 +29,7 @@ wide, beginning with an N row at y = 0. The row count is even, so VSS rails
 lie on both the south and the north edge. The partitions stand in R0 at
 y = 146.88 um and x = 10.80, 105.84, 200.88 and 295.92 um, each 83.16 by
 166.32 um. The crossbar band runs from y = 91.68 to 146.88 um and the
-bank-group clusters stand below it (run tile 19).
+bank-group clusters stand below it (run tile 20).
 
 The specification fixes the partitions at R0 inside the tile and builds the
 clock trunk from a pin on the west edge, but it names no orientation for the
@@ -94,7 +95,7 @@ x and 43.2 um in y (derived).
 Pins
 ====
 
-The signal pins stand on the north, south and west edges (run tile 19).
+The signal pins stand on the north, south and west edges (run tile 20).
 
 .. list-table::
    :header-rows: 1
@@ -111,17 +112,17 @@ The signal pins stand on the north, south and west edges (run tile 19).
      - for each port N: ``xbarN_tx_*`` (277), ``xbarN_rx_*`` (270) and
        ``xbarN_rx_free_*`` (11), directly above partition N
      - 2,232
-     - 1,369
+     - 1,425
      -
-     - 863
+     - 807
      -
    * - south
      - for each port N: ``pcsN_rx_*`` (260), ``pcsN_tx_*`` (260),
        ``pcs_clkN`` and ``pcsN_rst_n``, under port N's PCS channel
      - 2,088
-     - 1,277
+     - 1,289
      -
-     - 811
+     - 799
      -
    * - west
      - ``core_clk``, ``core_rst_n``, ``cfg_clk``, ``cfg_rst_n``, ``reg_*``
@@ -129,9 +130,9 @@ The signal pins stand on the north, south and west edges (run tile 19).
        ``scan_out43``
      - 177
      -
-     - 139
+     - 140
      -
-     - 38
+     - 37
    * - east
      - none
      - 0
@@ -152,7 +153,7 @@ centres.
      - port 1 to 3
      - remark
    * - north, port N
-     - x = 17.433 to 93.900 um
+     - x = 19.305 to 93.900 um
      - 95.04 um further east per port, port 3 from 295.929 to 379.260 um
      - ``xbarN_rx_free_*`` at the east end of the span, except
        ``xbar3_rx_free_valid`` at the west end of port 3's
@@ -179,8 +180,8 @@ centres.
      - y = 158.796 um
    * - ``cfg_clk``
      - west
-     - M4
-     - y = 139.596 um
+     - M6
+     - y = 139.664 um
    * - ``core_rst_n``
      - west
      - M4
@@ -188,11 +189,11 @@ centres.
    * - ``cfg_rst_n``
      - west
      - M4
-     - y = 136.236 um
+     - y = 136.332 um
    * - ``scan_en``
      - west
-     - M6
-     - y = 139.792 um
+     - M4
+     - y = 139.980 um
    * - ``pcs_clk0`` to ``pcs_clk3``
      - south
      - M3, M5, M5, M5
@@ -200,13 +201,13 @@ centres.
    * - ``pcs0_rst_n`` to ``pcs3_rst_n``
      - south
      - M3
-     - x = 64.449, 147.321, 242.361 and 337.401 um
+     - x = 54.009, 147.321, 242.361 and 337.401 um
 
 The crossbar data and handshake pins stand over the partitions' own pins, on
 the same layer and at the same x, and the ``xbarN_rx_free_*`` pins are placed
 over partition N's span (``flow/tile/floorplan.tcl``). The clock stage moves
 a north pin by one track at a time where a supply wire of its layer reaches
-the edge (two pins in run tile 19). The placer puts the south and west pins
+the edge (two pins in run tile 20). The placer puts the south and west pins
 at least two tracks apart, at least 2 um from a corner and, on the south
 edge, 0.2 um off the M5 straps that reach it (``flow/tile/place.tcl``). The
 least pitch is therefore two tracks of each layer: 0.072 um on M3, 0.096 um
@@ -221,7 +222,7 @@ Supply
 The chip connects to the tile's supply on M8 and M9 only. The tile's grid
 script (``flow/tile/pdn.tcl``) lays both layers with straps 1.6 um wide at a
 pitch of 5.4 um, 1.1 um between the straps of a pair, and the layout puts
-them as follows (run tile 19).
+them as follows (run tile 20).
 
 .. list-table::
    :header-rows: 1
@@ -267,16 +268,17 @@ the tile's frame).
 Static IR drop is limited to 3% per rail over partition and tile together,
 shared as 0.8% for the partition and 2.2% for the tile (5.6 mV and 15.4 mV at
 TT). The tile's analyses take each SRAM at 4 mW, as the requirement gives.
-Run port 12 reads 0.13% on VDD and 0.16% on VSS at 28.44 mW (whole sign-off
-run), and the tile 1.86% on VDD and 1.88% on VSS (13.1 mV) at 251.7 mW, in
-the recorded run at commit bda5dec. The specification
-estimates the tile at 154 mW (220 mA). The feed model of the sign-off's drop
-check is not given in the project's documents. The placement stage's own
-analysis feeds each rail from bumps on a 50 um grid, at 12.5 um
-(VDD) and 37.5 um (VSS) from the origin, each on the nearest M9 strap, and
-takes each partition at the power of its own timing session. On run tile 19
-it read 3.34% on VDD and 3.65% on VSS of the SS supply at 193 mW, before the
-clock tree and with every net at 10% activity (``build/tile/place.log``). It
+The partition reads 0.177% on VDD and 0.178% on VSS (1.25 mV) at 29.60 mW in
+the recorded run at commit 49d7829. The tile read 1.86% on VDD and 1.88% on
+VSS (13.1 mV) at 251.7 mW in the recorded run at commit bda5dec (run tile
+19). The specification estimates the tile at 154 mW (220 mA). The feed model
+of the sign-off's drop check is not given in the project's documents. The
+placement stage's own analysis feeds each rail from bumps on a 50 um grid, at
+12.5 um (VDD) and 37.5 um (VSS) from the origin, each on the nearest M9
+strap, and takes each partition at the power of its own timing session. On
+run tile 20 it read 3.34% on VDD and 3.65% on VSS of the SS supply at
+198 mW, before the clock tree and with every net at 10% activity
+(``build/tile/place.log``). It
 takes the bumps as ideal sources, so the chip's own drop up to the M9 straps
 is not in it. The drop inside the tile depends on where the chip feeds the M9
 straps.
@@ -353,7 +355,7 @@ FF (0.77 V, 0 °C).
 Insertion
 ---------
 
-The project's own clock report on run tile 19 gives these late rising
+The project's own clock report on run tile 20 gives these late rising
 arrivals, derates included, from the tile pin to every register and SRAM
 clock pin. The limits are judged at SS, and TT and FF are figures only.
 ``cfg_clk`` is not in the report, and its insertion is not given.
@@ -369,30 +371,30 @@ clock pin. The limits are judged at SS, and TT and FF are figures only.
      - TT (ps)
      - FF (ps)
    * - ``core_clk``, all sinks
-     - 44,327
+     - 44,363
      - insertion 595 ps, skew 100 ps
-     - 372.1 to 410.0
-     - 278.6 to 312.7
-     - 228.4 to 266.2
+     - 370.8 to 425.5
+     - 277.0 to 316.8
+     - 228.2 to 264.7
    * - ``core_clk``, inside a partition
-     - 10,247 each
+     - 10,256 each
      - skew 80 ps
-     - 390.0 to 401.5
-     - 292.9 to 305.9
-     - 241.5 to 255.5
+     - 378.4 to 393.0
+     - 284.8 to 301.4
+     - 234.6 to 254.0
    * - ``pcs_clk0`` to ``pcs_clk3``
-     - 2,686 each
+     - 2,698 each
      - insertion 350 ps, skew 80 ps
-     - 219.8 to 235.3
-     - 166.6 to 188.0
-     - 134.7 to 163.8
+     - 219.5 to 235.6
+     - 165.1 to 187.7
+     - 133.7 to 163.0
 
 The crossbar budgets count from the mean ``core_clk`` arrival at the tile's
 registers, so the switch core's registers on those paths are balanced to that
 mean. The stand-alone constraints name a register clock pin near the mean as
-the reference of each such budget. At the clock stage of run tile 19 the
-reference stood at 368.6 ps at SS and 239.2 ps at FF, against a mean of
-368.6 ps and 239.3 ps on estimated wires. The mean on the routed tile is not
+the reference of each such budget. At the clock stage of run tile 20 the
+reference stood at 392.2 ps at SS and 240.5 ps at FF, against a mean of
+386.0 ps and 241.9 ps on estimated wires. The mean on the routed tile is not
 reported. The PCS budgets count from the edge at each ``pcs_clkN`` pin and
 need no balancing against the tile's tree. The register port counts from the
 mean ``cfg_clk`` arrival. The partition's timing views carry the latency of
@@ -404,10 +406,10 @@ Asynchronous clocks
 
 ``core_clk``, ``cfg_clk`` and each ``pcs_clkN`` are asynchronous to each
 other. Each PCS clock reaches only its own port, and the constraints relate
-no two of them. Every crossing passes a level or a Gray-coded pointer
-through two-flop synchronizers (``llr_sync``) with its data held stable, and
-is constrained by a maximum delay of one period of ``core_clk``, clock
-latency ignored, with its hold check dropped.
+no two of them. Every crossing passes a level, a Gray-coded FIFO pointer or
+the Gray-coded episode number through two-flop synchronizers (``llr_sync``)
+with its data held stable, and is constrained by a maximum delay of one
+period of ``core_clk``, clock latency ignored, with its hold check dropped.
 
 .. list-table::
    :header-rows: 1
@@ -428,9 +430,9 @@ latency ignored, with its hold check dropped.
        the FIFO pointers and reset hand-over inside the partition
    * - ``core_clk``
      - ``pcs_clkN``
-     - FIFO pointers and reset hand-over inside the partition, bounded by
-       the partition's constraints and, in flat timing, by
-       ``constraints/llr_tile.flat.sdc``
+     - FIFO pointers, reset hand-over and the link's episode number inside
+       the partition, bounded by the partition's constraints and, in flat
+       timing, by ``constraints/llr_tile.flat.sdc``
 
 In ``shift`` the same crossings are bounded by one shift period. The reset
 hand-over of the clock-crossing FIFOs relies on two ``core_clk`` cycles
@@ -502,7 +504,7 @@ Scan
 
 Every flop is a scan flop, in 44 chains held within one clock domain and one
 level. The chain list with each chain's clock is
-``constraints/llr_tile.scan_chains.tsv``, and the stitch of run tile 19 gave
+``constraints/llr_tile.scan_chains.tsv``, and the stitch of run tile 20 gave
 these lengths, which the shift simulation of the final netlists checked on
 all 44 chains.
 
@@ -518,11 +520,11 @@ all 44 chains.
      - partition chains 0 to 6 of ``u_port0`` to ``u_port3``, nine tile
        chains per partition
      - ``core_clk``
-     - 1,463 for partition chain 0, otherwise 1,464
+     - 1,466 for partition chain 6, otherwise 1,465
    * - 7, 8, 16, 17, 25, 26, 34, 35
      - partition chains 7 and 8
      - ``pcs_clkN`` of that port
-     - 1,342
+     - 1,348
    * - 36
      - the tile's register port front end
      - ``cfg_clk``
@@ -536,7 +538,7 @@ all 44 chains.
      - ``pcs_clk0`` to ``pcs_clk3``
      - 2
 
-The chains hold 55,181 flops. Each flop feeds the next one's scan input from
+The chains hold 55,265 flops. Each flop feeds the next one's scan input from
 its inverting output, so a chain of odd length delivers its data inverted at
 ``scan_outK``.
 
@@ -544,8 +546,8 @@ In ``shift`` the test controller drives every clock pin at 100 MHz and holds
 ``scan_en`` at 1, which also opens every regional clock gate. ``scan_en``
 reaches the scan flops and gates through a buffer tree that the stitch
 builds of ``BUFx4`` cells with at most 16 loads each. The later stages
-resize and merge it, and on run tile 19 it keeps 195 of its 234 buffers,
-``BUFx2`` to ``BUFx8``, with up to 22 loads each. In ``func`` the
+resize and merge it, and on run tile 20 it keeps 212 of its 234 buffers,
+``BUFx2`` to ``BUFx8``, with up to 31 loads each. In ``func`` the
 constraints hold ``scan_en`` at 0, because the test controller changes it
 only while every clock runs at the shift period. No capture or at-speed test
 mode is constrained.
@@ -590,9 +592,9 @@ chip's own driver is timed against the pin's capacitance.
      - 3.0 ns
      - mean arrival of the port's clock, ``core_clk`` for the chain ports
 
-Within these budgets run tile 19 reads setup +26.1 ps at SS and hold
-+10.2 ps at FF (sign-off ``--only``), and +26.0 ps and +10.5 ps across both
-levels (the project's own flat timing). Shift setup is +5.9 ns.
+Within these budgets run tile 20 reads setup +13.9 ps at SS and hold
++10.7 ps at FF (sign-off ``--only``), and +19.9 ps at SS and +6.0 ps at FF
+across both levels (the project's own flat timing). Shift setup is +5.9 ns.
 
 The partition's budgets follow from the tile's with the top's wiring between
 tile pin and partition pin, as derived in *Mariazell-LLR specification*,
@@ -695,8 +697,8 @@ the tile's views and GDS already contain the partitions.
 corner gives every port's worst setup and hold slack per clock, and each
 clock pin's insertion, within 1 ps plus 0.5% of the delay inside the tile of
 the routed tile's own timing under the same port constraints (largest
-difference 1.41 ps at SS, 0.96 ps at TT and 0.79 ps at FF, runs port 12 and
-tile 19). A bound that ignores clock latency has no Liberty form, so the
+difference 1.43 ps at SS, 0.91 ps at TT and 0.70 ps at FF, runs port 13 and
+tile 20). A bound that ignores clock latency has no Liberty form, so the
 views time the reset pins and ``pcsN_rx_link_up`` as ordinary synchronous
 inputs of their synchronizers' clocks. The chip bounds the wire from such a
 pin to the tile's pin as the tile's constraints bound it inside, to one
@@ -714,9 +716,11 @@ The register map and the outcome of each access are given in
 Open items and limits
 =====================
 
-Both levels passed sign-off in the recorded run at commit bda5dec. Release
-1.0, with its own recorded run and the release bars of the sign-off command
-at each level, has not been made. These limits remain.
+The partition passed sign-off in the recorded run at commit 49d7829, and
+the tile's last ``SIGNOFF PASS`` in these notes is that of the recorded run
+at commit bda5dec, on run tile 19. Release 1.0, with its own recorded run
+and the release bars of the sign-off command at each level, has not been
+made. These limits remain.
 
 - The routing check's raw report on run tile 15 held one end-of-line
   keep-out marker at ``u_port2``'s south edge on M4, which the check did not
@@ -733,21 +737,19 @@ at each level, has not been made. These limits remain.
   count it.
 - The reset hand-over relies on the ratio of ``core_clk`` to ``pcs_clkN``
   given in section `Asynchronous clocks`_.
-- The partition's 44,681 synthesized cells (run port 12) are above the
+- The partition's 45,080 synthesized cells (run port 13) are above the
   requirement's estimate of 27,000.
 - Flipped copies are not covered, and a flip leaves one pin layer off the
   chip's tracks (section `Outline and orientation`_).
 - The insertion of ``cfg_clk``, the routed mean arrival of ``core_clk`` and
   the feed model of the sign-off's drop check are not given.
 - The partition's Liberty view reads more setup slack than its layout on
-  configuration and free-total inputs. On run port 12, 71, 64 and 60 of
-  3,834 figures are beyond the tolerance at SS, TT and FF, the largest
-  ``free_total[92]`` by 33.33 ps at SS. The layout's worst path from that
-  pin passes the ``FAx1`` cell ``_063918_`` from ``B`` through ``CON`` to
-  ``SN``, and the arc from ``CON`` to ``SN`` (45.20 ps at SS) is the one that
-  the view writer leaves out, as on run port 10. The path from
-  ``cfg_vl_size[5]`` passes the same arc of an ``FAx1``. Those pins are
-  driven by the tile's own registers, so the tile's views are not affected,
-  and the flat timing of both levels, which counts every arc, meets setup
-  with +26.0 ps at SS. The tile's own timing by the partition's views reads
-  those paths too well.
+  ``cfg_vl_size`` inputs. On run port 13, 10, 9 and 8 of 3,834 figures are
+  beyond the tolerance at SS, TT and FF, the largest ``cfg_vl_size[38]`` by
+  29.51 ps at SS. The view writer leaves out the kit's ``FAx1`` arc from
+  ``CON`` to ``SN``, which the layout's own timing counts. The paths of run
+  port 13 have not been traced to their arcs. Those pins are driven by the
+  tile's own registers, so the tile's views are not affected, and the flat
+  timing of both levels, which counts every arc, meets setup with +19.9 ps
+  at SS. The tile's own timing by the partition's views reads those paths
+  too well.
