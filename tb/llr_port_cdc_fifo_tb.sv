@@ -197,10 +197,12 @@ module llr_port_cdc_fifo_tb;
 
   task automatic wait_handover(string what);
     real start = $realtime;
-    while ((write_busy || read_busy || flush != 0) && $realtime - start < 100.0) begin
+    while ((write_busy !== 1'b0 || read_busy !== 1'b0 || flush != 0) && $realtime - start < 100.0) begin
       @(posedge write_clk);
     end
-    if (write_busy || read_busy || flush != 0) begin
+    if ($isunknown({write_busy, read_busy})) begin
+      fail($sformatf("%s: busy unknown 100 ns after the release (write %b, read %b)", what, write_busy, read_busy));
+    end else if (write_busy || read_busy || flush != 0) begin
       fail($sformatf("%s: hand-over not finished within 100 ns", what));
     end
   endtask
@@ -368,11 +370,165 @@ module llr_port_cdc_fifo_tb;
     end
   endtask
 
+  // reset pulse pairs
+
+  localparam int SPACINGS = 20;
+  localparam real PCS_PERIOD_NS = 1.2047;
+
+  real idle_since_ns;
+
+  always @(write_busy or read_busy) begin
+    if (!write_busy && !read_busy) begin
+      idle_since_ns = $realtime;
+    end
+  end
+
+  // Second pulses sampled on the edge right after the hold's release. The
+  // hold values are read before the edge's own updates.
+  int write_release_hits;
+  int read_release_hits;
+  bit write_hold_past;
+  bit read_hold_past;
+
+  always @(posedge write_clk) begin
+    if (!write_rst_n && write_hold_past && u_fifo.write_hold === 1'b0) begin
+      write_release_hits++;
+    end
+    write_hold_past = u_fifo.write_hold === 1'b1;
+  end
+
+  always @(posedge read_clk) begin
+    if (!read_rst_n && read_hold_past && u_fifo.read_hold === 1'b0) begin
+      read_release_hits++;
+    end
+    read_hold_past = u_fifo.read_hold === 1'b1;
+  end
+
+  // Two pulses of 4 cycles at one side, the second asserted 1 to SPACINGS
+  // cycles after the first release, at each read-clock phase. The hold is
+  // released some cycles after the pin, so at each phase one spacing puts
+  // the second pulse on the edge right after that release.
+  // A hand-over still busy after 100 ns is ended by a reset of the other
+  // side, so the sweep can go on.
+  task automatic series_setting(bit receive, bit write_side);
+    string where;
+    string first_late = "";
+    string first_faulty = "";
+    string late_spacings = "";
+    int    late_by_spacing[SPACINGS + 1];
+    int    hits_before;
+    int    hits;
+    int    stale_before;
+    int    lost_before;
+    int    late;
+    int    hung;
+    int    faulty;
+    real   offset;
+    real   released;
+    real   handover_ns;
+    real   slowest_ns = 0.0;
+    real   limit_ns = 10.0 * PCS_PERIOD_NS;
+
+    write_period_ns = receive ? PCS_PERIOD_NS : 0.941;
+    read_period_ns = receive ? 0.941 : PCS_PERIOD_NS;
+    llr_skew::late_bits.delete();
+    llr_skew::late_ns_by.delete();
+    hits_before = write_side ? write_release_hits : read_release_hits;
+    setting = $sformatf("%s clocks, %s-side resets, second pulse 1 to %0d cycles after the first release",
+                        receive ? "receive" : "transmit", write_side ? "write" : "read", SPACINGS);
+
+    sweeping = 1'b1;
+    pop_percent = 100;
+    for (int spacing = 1; spacing <= SPACINGS; spacing++) begin
+      for (int phase = 0; phase < PHASES; phase++) begin
+        stale_before = stale_pops;
+        lost_before = lost_words;
+        sweep_fault = "";
+        offset = read_period_ns * real'(phase) / real'(PHASES);
+        where = $sformatf("spacing %0d, phase %0d (read edges %0.3f ns after a write edge)", spacing, phase, offset);
+        write_quota = 1 + phase % 15;
+        wait_quota(where);
+        if (write_side) begin
+          drain(where);
+        end
+        align_read_clock(offset);
+
+        // pulse pair
+        reset_side(write_side, 4);
+        repeat (spacing - 1) begin
+          if (write_side) begin
+            @(posedge write_clk);
+          end else begin
+            @(posedge read_clk);
+          end
+        end
+        reset_side(write_side, 4);
+        released = $realtime;
+
+        while ((write_busy !== 1'b0 || read_busy !== 1'b0) && $realtime - released < 100.0) begin
+          @(posedge write_clk);
+        end
+        if (write_busy !== 1'b0 || read_busy !== 1'b0) begin
+          hung++;
+          handover_ns = 100.0;
+          reset_side(!write_side, 4);
+        end else begin
+          handover_ns = idle_since_ns > released ? idle_since_ns - released : 0.0;
+        end
+        wait_handover(where);
+        if (handover_ns > limit_ns) begin
+          late++;
+          late_by_spacing[spacing]++;
+          if (first_late == "") begin
+            first_late = where;
+          end
+        end else if (handover_ns > slowest_ns) begin
+          slowest_ns = handover_ns;
+        end
+
+        // traffic after the pair
+        write_quota = 6;
+        wait_quota(where);
+        drain(where);
+        if (stale_pops != stale_before || lost_words != lost_before) begin
+          faulty++;
+          if (first_faulty == "") begin
+            first_faulty = $sformatf("%s: %s", where, sweep_fault);
+          end
+        end
+      end
+    end
+    sweeping = 1'b0;
+    pop_percent = 85;
+    write_quota = -1;
+
+    hits = (write_side ? write_release_hits : read_release_hits) - hits_before;
+    for (int spacing = 1; spacing <= SPACINGS; spacing++) begin
+      if (late_by_spacing[spacing] != 0) begin
+        late_spacings = {late_spacings, late_spacings == "" ? "" : ", ",
+                         $sformatf("%0d at spacing %0d", late_by_spacing[spacing], spacing)};
+      end
+    end
+    $display("%s: %0d pairs, %0d with a hand-over over 10 pcs_clk cycles (%0d still busy after 100 ns), %0d with a stale or lost word, slowest hand-over %0.2f pcs_clk cycles, %0d second pulses on the edge after the hold's release",
+             setting, SPACINGS * PHASES, late, hung, faulty, slowest_ns / PCS_PERIOD_NS, hits);
+    if (late != 0) begin
+      fail($sformatf("hand-over over 10 pcs_clk cycles after the last release in %0d of %0d pairs (%s), first at %s",
+                     late, SPACINGS * PHASES, late_spacings, first_late));
+    end
+    if (faulty != 0) begin
+      fail($sformatf("stale or lost words after %0d of %0d pairs, first at %s", faulty, SPACINGS * PHASES, first_faulty));
+    end
+    if (hits == 0) begin
+      fail("no second pulse came on the edge after the hold's release");
+    end
+  endtask
+
   initial begin
     repeat (6) @(posedge write_clk);
     write_rst_n = 1'b1;
     read_rst_n = 1'b1;
-    wait_handover("power-up");
+    setting = "power-up";
+    wait_handover("first release");
     for (int receive = 1; receive >= 0; receive--) begin
       for (int write_side = 1; write_side >= 0; write_side--) begin
         for (int skew = 0; skew < 3; skew++) begin
@@ -387,6 +543,11 @@ module llr_port_cdc_fifo_tb;
             sweep_setting(1'(receive), 1'(write_side), 1'(pointer), SWEEP_LATE_NS[k]);
           end
         end
+      end
+    end
+    for (int receive = 1; receive >= 0; receive--) begin
+      for (int write_side = 1; write_side >= 0; write_side--) begin
+        series_setting(1'(receive), 1'(write_side));
       end
     end
     if (failures == 0) begin
