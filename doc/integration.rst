@@ -15,10 +15,8 @@ The layout figures in this document are read from the routed layouts of run
 port 13 and run tile 20, built from the RTL and scripts of commit 01b8323
 (record "Layouts of the episode and FIFO reset repair: runs port 13 and tile
 20"). The recorded sign-off run at commit 49d7829 ran on the same layouts,
-byte for byte, and gave ``SIGNOFF PASS`` for the partition. The tile's part
-of that run is not yet in these notes, so the tile's sign-off drop and power
-and the hand-off reports in ``views/reports/`` are still those of the
-recorded run at commit bda5dec, on run tile 19.
+byte for byte, and gave ``SIGNOFF PASS`` at both levels. The hand-off
+reports in ``views/reports/`` come from that run.
 
 Outline and orientation
 =======================
@@ -270,8 +268,7 @@ shared as 0.8% for the partition and 2.2% for the tile (5.6 mV and 15.4 mV at
 TT). The tile's analyses take each SRAM at 4 mW, as the requirement gives.
 The partition reads 0.177% on VDD and 0.178% on VSS (1.25 mV) at 29.60 mW in
 the recorded run at commit 49d7829. The tile read 1.86% on VDD and 1.88% on
-VSS (13.1 mV) at 251.7 mW in the recorded run at commit bda5dec (run tile
-19). The specification estimates the tile at 154 mW (220 mA). The feed model
+VSS (13.1 mV) at 256.7 mW in the same run. The specification estimates the tile at 154 mW (220 mA). The feed model
 of the sign-off's drop check is not given in the project's documents. The
 placement stage's own analysis feeds each rail from bumps on a 50 um grid, at
 12.5 um (VDD) and 37.5 um (VSS) from the origin, each on the nearest M9
@@ -716,9 +713,7 @@ The register map and the outcome of each access are given in
 Open items and limits
 =====================
 
-The partition passed sign-off in the recorded run at commit 49d7829, and
-the tile's last ``SIGNOFF PASS`` in these notes is that of the recorded run
-at commit bda5dec, on run tile 19. Release 1.0, with its own recorded run
+Both levels passed sign-off in the recorded run at commit 49d7829. Release 1.0, with its own recorded run
 and the release bars of the sign-off command at each level, has not been
 made. These limits remain.
 
@@ -731,8 +726,12 @@ made. These limits remain.
   layout is first checked in the chip's DRC and LVS.
 - The SRAM's timing comes from a typical-only view, derated as given in
   section `Clocks`_.
-- Reset hand-over mutants of the clock-crossing FIFOs survive every reset
-  series of the bench, and none was proved equivalent. The test of the status
+- Two reset hand-over mutants of the clock-crossing FIFOs survive every
+  reset series of the tile's bench. The reset-pair sweep of ``make
+  bench-fifo`` catches both, but sign-off's mutant draw does not run it. The
+  FIFO hand-over can also end later than the 10 ``pcs_clkN`` cycles that
+  *Mariazell-LLR ports and registers* allows, up to 12.31 cycles when both
+  handshake bits arrive 1.1 ns late (a probe outside the testbench). The test of the status
   counters' bit 26 presets them by a force, so sign-off's mutant draw cannot
   count it.
 - The reset hand-over relies on the ratio of ``core_clk`` to ``pcs_clkN``

@@ -322,7 +322,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - n/a
      - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
    * - port 13
-     - routed, filled, GDS; the frozen outline
+     - routed, filled, GDS; the frozen outline; ``SIGNOFF PASS`` in the recorded run at commit 49d7829
      - +23.0
      - 0
      - +6.2
@@ -332,7 +332,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 64.6%
      - Layouts of the episode and FIFO reset repair: runs port 13 and tile 20
    * - tile 20
-     - on port 13; routed, ECO, GDS
+     - on port 13; routed, ECO, GDS; ``SIGNOFF PASS`` in the recorded run at commit 49d7829
      - +13.9
      - 0
      - +10.7
@@ -434,6 +434,13 @@ in a fresh clone from an empty build folder three times:
   whole run and 232 for the tile's. Both levels were ``SIGNOFF
   PASS``; every own check passed but the partition's Liberty view, so the
   target exited 1 (record "Recorded sign-off run at commit bda5dec").
+
+``make signoff SIGNOFF_ARGS=--record`` also ran at commit 49d7829 (runs port 13 and tile 20) as
+one command in a fresh clone, in 294 minutes: 77 for the partition's whole run and 217 for the
+tile's. Its build folder was a copy of the one that had built those layouts from the same
+sources, so it is not a build from an empty folder. Both levels were ``SIGNOFF PASS``; every own
+check passed but the partition's Liberty view (record "Recorded sign-off run at commit
+49d7829").
 
 CI (``.ci/run`` in a fresh clone with an empty home folder) passed 9 of 9
 steps in 39 minutes at commit d7f594c, again at commit 4893f07 and in 38
