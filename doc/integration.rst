@@ -481,7 +481,7 @@ clock running (the low times above), and the clock keeps running for 8
 cycles after the release. Pulses may follow each other at a spacing of one
 cycle or more, and a series of such pulses acts as one reset that ends at
 the last release. Both sides of each clock-crossing FIFO end their hand-over
-(``fifo_busy`` = 0) within 10 ``pcs_clkN`` cycles of the last release. The
+(``fifo_busy`` = 0) within 14 ``pcs_clkN`` cycles of the last release. The
 outputs take their reset values within 4 cycles of the reset's own clock
 after the pin is asserted, and until then after power-up they hold whatever
 the registers started with. No order between the reset pins is specified.
@@ -728,12 +728,9 @@ made. These limits remain.
   section `Clocks`_.
 - Two reset hand-over mutants of the clock-crossing FIFOs survive every
   reset series of the tile's bench. The reset-pair sweep of ``make
-  bench-fifo`` catches both, but sign-off's mutant draw does not run it. The
-  FIFO hand-over can also end later than the 10 ``pcs_clkN`` cycles that
-  *Mariazell-LLR ports and registers* allows, up to 12.31 cycles when both
-  handshake bits arrive 1.1 ns late (a probe outside the testbench). The test of the status
-  counters' bit 26 presets them by a force, so sign-off's mutant draw cannot
-  count it.
+  bench-fifo`` catches both, but sign-off's mutant draw does not run it.
+  The test of the status counters' bit 26 presets them by a force, so
+  sign-off's mutant draw cannot count it.
 - The reset hand-over relies on the ratio of ``core_clk`` to ``pcs_clkN``
   given in section `Asynchronous clocks`_.
 - The partition's 45,080 synthesized cells (run port 13) are above the

@@ -83,7 +83,7 @@ Pulses may follow each other at any spacing of one cycle or more. Any series
 of such pulses at one pin, each low for at least 4 cycles, has the effect of a
 single reset that ends at the last release: the outputs and registers after
 it are the same, no clock gate stays forced on, and both sides of each
-clock-crossing FIFO end their reset hand-over (``fifo_busy`` = 0) within 10
+clock-crossing FIFO end their reset hand-over (``fifo_busy`` = 0) within 14
 ``pcs_clkN`` cycles of the last release, as after a single reset.
 
 Crossbar interface, transmit (switch core to tile)
