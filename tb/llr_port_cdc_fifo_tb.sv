@@ -374,6 +374,16 @@ module llr_port_cdc_fifo_tb;
 
   localparam int SPACINGS = 20;
   localparam real PCS_PERIOD_NS = 1.2047;
+  localparam real CORE_PERIOD_NS = 0.941;
+  localparam int HANDOVER_LIMIT_CYCLES = 14;
+
+  // The fifo's reset inputs are driven here without the tile's reset
+  // synchronizer. A release at the pin reaches it over a wire bounded to one
+  // core period, and its two flops pass it on up to two cycles of the
+  // released side's clock later. Both are added to every hand-over, which
+  // then counts from the pin.
+  localparam int RESET_SYNC_CYCLES = 2;
+  localparam real RESET_WIRE_NS = CORE_PERIOD_NS;
 
   real idle_since_ns;
 
@@ -412,25 +422,29 @@ module llr_port_cdc_fifo_tb;
   // side, so the sweep can go on.
   task automatic series_setting(bit receive, bit write_side);
     string where;
-    string first_late = "";
+    string first_over = "";
+    string first_hung = "";
     string first_faulty = "";
-    string late_spacings = "";
-    int    late_by_spacing[SPACINGS + 1];
+    string slowest_where = "";
+    string over_spacings = "";
+    int    over_by_spacing[SPACINGS + 1];
     int    hits_before;
     int    hits;
     int    stale_before;
     int    lost_before;
-    int    late;
+    int    over;
     int    hung;
     int    faulty;
     real   offset;
     real   released;
     real   handover_ns;
     real   slowest_ns = 0.0;
-    real   limit_ns = 10.0 * PCS_PERIOD_NS;
+    real   limit_ns = HANDOVER_LIMIT_CYCLES * PCS_PERIOD_NS;
+    real   pin_ns;
 
-    write_period_ns = receive ? PCS_PERIOD_NS : 0.941;
-    read_period_ns = receive ? 0.941 : PCS_PERIOD_NS;
+    write_period_ns = receive ? PCS_PERIOD_NS : CORE_PERIOD_NS;
+    read_period_ns = receive ? CORE_PERIOD_NS : PCS_PERIOD_NS;
+    pin_ns = RESET_WIRE_NS + RESET_SYNC_CYCLES * (write_side ? write_period_ns : read_period_ns);
     llr_skew::late_bits.delete();
     llr_skew::late_ns_by.delete();
     hits_before = write_side ? write_release_hits : read_release_hits;
@@ -470,21 +484,25 @@ module llr_port_cdc_fifo_tb;
         end
         if (write_busy !== 1'b0 || read_busy !== 1'b0) begin
           hung++;
-          handover_ns = 100.0;
+          if (first_hung == "") begin
+            first_hung = where;
+          end
           reset_side(!write_side, 4);
         end else begin
-          handover_ns = idle_since_ns > released ? idle_since_ns - released : 0.0;
+          handover_ns = pin_ns + (idle_since_ns > released ? idle_since_ns - released : 0.0);
+          if (handover_ns > slowest_ns) begin
+            slowest_ns = handover_ns;
+            slowest_where = where;
+          end
+          if (handover_ns > limit_ns) begin
+            over++;
+            over_by_spacing[spacing]++;
+            if (first_over == "") begin
+              first_over = $sformatf("%s, %0.2f pcs_clk cycles", where, handover_ns / PCS_PERIOD_NS);
+            end
+          end
         end
         wait_handover(where);
-        if (handover_ns > limit_ns) begin
-          late++;
-          late_by_spacing[spacing]++;
-          if (first_late == "") begin
-            first_late = where;
-          end
-        end else if (handover_ns > slowest_ns) begin
-          slowest_ns = handover_ns;
-        end
 
         // traffic after the pair
         write_quota = 6;
@@ -504,16 +522,21 @@ module llr_port_cdc_fifo_tb;
 
     hits = (write_side ? write_release_hits : read_release_hits) - hits_before;
     for (int spacing = 1; spacing <= SPACINGS; spacing++) begin
-      if (late_by_spacing[spacing] != 0) begin
-        late_spacings = {late_spacings, late_spacings == "" ? "" : ", ",
-                         $sformatf("%0d at spacing %0d", late_by_spacing[spacing], spacing)};
+      if (over_by_spacing[spacing] != 0) begin
+        over_spacings = {over_spacings, over_spacings == "" ? "" : ", ",
+                         $sformatf("%0d at spacing %0d", over_by_spacing[spacing], spacing)};
       end
     end
-    $display("%s: %0d pairs, %0d with a hand-over over 10 pcs_clk cycles (%0d still busy after 100 ns), %0d with a stale or lost word, slowest hand-over %0.2f pcs_clk cycles, %0d second pulses on the edge after the hold's release",
-             setting, SPACINGS * PHASES, late, hung, faulty, slowest_ns / PCS_PERIOD_NS, hits);
-    if (late != 0) begin
-      fail($sformatf("hand-over over 10 pcs_clk cycles after the last release in %0d of %0d pairs (%s), first at %s",
-                     late, SPACINGS * PHASES, late_spacings, first_late));
+    $display("%s: %0d pairs, %0d with a hand-over over %0d pcs_clk cycles, %0d still busy after 100 ns, %0d with a stale or lost word, slowest hand-over %0.2f pcs_clk cycles from the pin at %s, %0d second pulses on the edge after the hold's release",
+             setting, SPACINGS * PHASES, over, HANDOVER_LIMIT_CYCLES, hung, faulty, slowest_ns / PCS_PERIOD_NS,
+             slowest_where, hits);
+    if (over != 0) begin
+      fail($sformatf("hand-over over %0d pcs_clk cycles after the last release at the pin in %0d of %0d pairs (%s), first at %s",
+                     HANDOVER_LIMIT_CYCLES, over, SPACINGS * PHASES, over_spacings, first_over));
+    end
+    if (hung != 0) begin
+      fail($sformatf("hand-over still busy 100 ns after the last release in %0d of %0d pairs, first at %s",
+                     hung, SPACINGS * PHASES, first_hung));
     end
     if (faulty != 0) begin
       fail($sformatf("stale or lost words after %0d of %0d pairs, first at %s", faulty, SPACINGS * PHASES, first_faulty));
