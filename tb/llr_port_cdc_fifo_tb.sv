@@ -385,6 +385,26 @@ module llr_port_cdc_fifo_tb;
   localparam int RESET_SYNC_CYCLES = 2;
   localparam real RESET_WIRE_NS = CORE_PERIOD_NS;
 
+  // The hold and acknowledge bits of both directions are taken late
+  // together, by the crossing bound of one core period and by that bound
+  // plus the partition's 80 ps of clock skew.
+  localparam real PAIR_LATE_NS[2] = '{0.941, 1.021};
+  localparam int HANDSHAKE_BITS = 4;
+  localparam string HANDSHAKE_SYNC[HANDSHAKE_BITS] = '{"u_read_to_write", "u_read_to_write",
+                                                       "u_write_to_read", "u_write_to_read"};
+  localparam int HANDSHAKE_BIT[HANDSHAKE_BITS] = '{1, 0, 1, 0};
+  localparam string HANDSHAKE_NAME[HANDSHAKE_BITS] = '{"read hold", "read acknowledge",
+                                                       "write hold", "write acknowledge"};
+
+  // A reset of one side moves only its own hold and the other side's
+  // acknowledge, so only those two can be taken late.
+  localparam bit HANDSHAKE_WRITE_SIDE[HANDSHAKE_BITS] = '{1'b0, 1'b1, 1'b1, 1'b0};
+
+  function automatic int late_bit_count(int index);
+    string key = $sformatf("%s[%0d]", HANDSHAKE_SYNC[index], HANDSHAKE_BIT[index]);
+    return llr_skew::late_bit_captures.exists(key) ? llr_skew::late_bit_captures[key] : 0;
+  endfunction
+
   real idle_since_ns;
 
   always @(write_busy or read_busy) begin
@@ -418,16 +438,20 @@ module llr_port_cdc_fifo_tb;
   // cycles after the first release, at each read-clock phase. The hold is
   // released some cycles after the pin, so at each phase one spacing puts
   // the second pulse on the edge right after that release.
+  // A late of 0 keeps the synchronizers ideal. Otherwise the hold and
+  // acknowledge bits of both directions reach their first stage that late.
   // A hand-over still busy after 100 ns is ended by a reset of the other
   // side, so the sweep can go on.
-  task automatic series_setting(bit receive, bit write_side);
+  task automatic series_setting(bit receive, bit write_side, real late);
     string where;
     string first_over = "";
     string first_hung = "";
     string first_faulty = "";
     string slowest_where = "";
     string over_spacings = "";
+    string late_bits_seen = "";
     int    over_by_spacing[SPACINGS + 1];
+    int    bits_before[HANDSHAKE_BITS];
     int    hits_before;
     int    hits;
     int    stale_before;
@@ -447,9 +471,19 @@ module llr_port_cdc_fifo_tb;
     pin_ns = RESET_WIRE_NS + RESET_SYNC_CYCLES * (write_side ? write_period_ns : read_period_ns);
     llr_skew::late_bits.delete();
     llr_skew::late_ns_by.delete();
+    if (late > 0.0) begin
+      foreach (HANDSHAKE_SYNC[i]) begin
+        llr_skew::late_bits[HANDSHAKE_SYNC[i]] = 32'h3;
+        llr_skew::late_ns_by[HANDSHAKE_SYNC[i]] = late;
+      end
+    end
+    foreach (bits_before[i]) begin
+      bits_before[i] = late_bit_count(i);
+    end
     hits_before = write_side ? write_release_hits : read_release_hits;
-    setting = $sformatf("%s clocks, %s-side resets, second pulse 1 to %0d cycles after the first release",
-                        receive ? "receive" : "transmit", write_side ? "write" : "read", SPACINGS);
+    setting = $sformatf("%s clocks, %s-side resets, second pulse 1 to %0d cycles after the first release, %s",
+                        receive ? "receive" : "transmit", write_side ? "write" : "read", SPACINGS,
+                        late > 0.0 ? $sformatf("hold and acknowledge bits %0.3f ns late", late) : "ideal synchronizers");
 
     sweeping = 1'b1;
     pop_percent = 100;
@@ -527,9 +561,16 @@ module llr_port_cdc_fifo_tb;
                          $sformatf("%0d at spacing %0d", over_by_spacing[spacing], spacing)};
       end
     end
-    $display("%s: %0d pairs, %0d with a hand-over over %0d pcs_clk cycles, %0d still busy after 100 ns, %0d with a stale or lost word, slowest hand-over %0.2f pcs_clk cycles from the pin at %s, %0d second pulses on the edge after the hold's release",
+    if (late > 0.0) begin
+      foreach (bits_before[i]) begin
+        late_bits_seen = {late_bits_seen, i == 0 ? "" : ", ",
+                          $sformatf("%0d %s", late_bit_count(i) - bits_before[i], HANDSHAKE_NAME[i])};
+      end
+      late_bits_seen = {", late captures ", late_bits_seen};
+    end
+    $display("%s: %0d pairs, %0d with a hand-over over %0d pcs_clk cycles, %0d still busy after 100 ns, %0d with a stale or lost word, slowest hand-over %0.2f pcs_clk cycles from the pin at %s, %0d second pulses on the edge after the hold's release%s",
              setting, SPACINGS * PHASES, over, HANDOVER_LIMIT_CYCLES, hung, faulty, slowest_ns / PCS_PERIOD_NS,
-             slowest_where, hits);
+             slowest_where, hits, late_bits_seen);
     if (over != 0) begin
       fail($sformatf("hand-over over %0d pcs_clk cycles after the last release at the pin in %0d of %0d pairs (%s), first at %s",
                      HANDOVER_LIMIT_CYCLES, over, SPACINGS * PHASES, over_spacings, first_over));
@@ -543,6 +584,13 @@ module llr_port_cdc_fifo_tb;
     end
     if (hits == 0) begin
       fail("no second pulse came on the edge after the hold's release");
+    end
+    if (late > 0.0) begin
+      foreach (bits_before[i]) begin
+        if (HANDSHAKE_WRITE_SIDE[i] == write_side && late_bit_count(i) == bits_before[i]) begin
+          fail($sformatf("the %s bit was never taken late", HANDSHAKE_NAME[i]));
+        end
+      end
     end
   endtask
 
@@ -570,7 +618,14 @@ module llr_port_cdc_fifo_tb;
     end
     for (int receive = 1; receive >= 0; receive--) begin
       for (int write_side = 1; write_side >= 0; write_side--) begin
-        series_setting(1'(receive), 1'(write_side));
+        series_setting(1'(receive), 1'(write_side), 0.0);
+      end
+    end
+    foreach (PAIR_LATE_NS[k]) begin
+      for (int receive = 1; receive >= 0; receive--) begin
+        for (int write_side = 1; write_side >= 0; write_side--) begin
+          series_setting(1'(receive), 1'(write_side), PAIR_LATE_NS[k]);
+        end
       end
     end
     if (failures == 0) begin

@@ -11,8 +11,10 @@ package llr_skew;
   real late_ns_by[string];
   real late_ns = 0.9;
 
-  // captures in which a late bit was taken one edge after its change
+  // captures in which a late bit still had its old value, by instance and
+  // by bit (instance[bit])
   int late_captures[string];
+  int late_bit_captures[string];
 
   function automatic real delay_of(string name);
     return late_ns_by.exists(name) ? late_ns_by[name] : late_ns;
@@ -60,6 +62,11 @@ module llr_sync #(
     late = llr_skew::late_bits.exists(name) ? llr_skew::late_bits[name][WIDTH-1:0] : '0;
     if (((skewed ^ d) & late) != '0) begin
       llr_skew::late_captures[name]++;
+    end
+    for (int i = 0; i < WIDTH; i++) begin
+      if (late[i] && (skewed[i] ^ d[i]) === 1'b1) begin
+        llr_skew::late_bit_captures[$sformatf("%s[%0d]", name, i)]++;
+      end
     end
     stage1 <= (d & ~late) | (skewed & late);
     stage2 <= stage1;
