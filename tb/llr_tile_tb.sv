@@ -413,6 +413,12 @@ module llr_tile_tb;
     core_rise_ns = $realtime;
   end
 
+  // last rising pcs_clk0 edge, the phase reference of the reset pairs
+  real pcs0_rise_ns;
+  always @(posedge pcs_clk[0]) begin
+    pcs0_rise_ns = $realtime;
+  end
+
   // register port must stay quiet while either side is in reset
   int cfg_reset_cycles;
   int core_reset_cfg_cycles;
@@ -1121,9 +1127,11 @@ module llr_tile_tb;
 
   // reset pulse series
 
-  // reset pins by number: 0 to 3 pcsN_rst_n, then core_rst_n and cfg_rst_n
+  // reset pins by number: 0 to 3 pcsN_rst_n, then core_rst_n and cfg_rst_n,
+  // and 6 for all four pcs pins at once
   localparam int PIN_CORE = 4;
   localparam int PIN_CFG = 5;
+  localparam int PINS_PCS = 6;
 
   // A wait on an edge of pcs_clk[p] with a variable p is evaluated in every
   // time step of every run of the sign-off build, which made the whole bench
@@ -1280,6 +1288,7 @@ module llr_tile_tb;
     end
     #500.0;
     core_series_quiet();
+    pair_sweep(PIN_CORE);
     core_series_traffic(7);
     wait_switch_core_empty(5000.0);
     for (int p = 0; p < 4; p++) begin
@@ -1377,6 +1386,7 @@ module llr_tile_tb;
     for (int s = 0; s < 9; s++) begin
       pcs_series_quiet(s);
     end
+    pair_sweep(PINS_PCS);
     for (int p = 0; p < 4; p++) begin
       watch_first[p] = 1'b1;
     end
@@ -1436,6 +1446,107 @@ module llr_tile_tb;
       if (rdata[1:0] != 2'd2) fail($sformatf("port %0d left ACTIVE across register port reset series", p));
     end
     expect_read(GATE_STATUS, 32'h0000_FF1F, 32'h0000_FF1F);
+  endtask
+
+  // reset pulse pairs
+
+  // One spacing of a pair puts the second pulse on the edge right after a
+  // fifo side leaves its hold. The hold must then stay low for a second
+  // cycle, or the other side's clock can miss the low cycle and the
+  // hand-over never ends. Whether a single cycle is missed depends on the
+  // phase between core_clk and pcs_clkN, so the pairs step that phase too.
+  localparam int PAIR_PHASES = 12;
+  localparam int PAIR_SPACINGS = 20;
+
+  int pair_count;
+  int pair_failures;
+  string pair_first;
+
+  // Waits for a falling core_clk edge in the given twelfth of the pcs_clk0
+  // period after its rise. Each core cycle moves that phase by 0.26 ns, so
+  // the bin comes within a few tens of cycles.
+  task automatic seek_phase(int bin, output real phase_ns);
+    for (int k = 0; k < 200; k++) begin
+      @(negedge core_clk);
+      phase_ns = $realtime - pcs0_rise_ns;
+      if (int'($floor(phase_ns / PCS_PERIOD_NS * PAIR_PHASES)) == bin) begin
+        return;
+      end
+    end
+  endtask
+
+  task automatic pulse_pair(int pin, int lows[$], int gaps[$]);
+    if (pin == PIN_CORE) begin
+      reset_series(PIN_CORE, lows, gaps);
+    end else begin
+      fork
+        reset_series(0, lows, gaps);
+        reset_series(1, lows, gaps);
+        reset_series(2, lows, gaps);
+        reset_series(3, lows, gaps);
+      join
+    end
+  endtask
+
+  // With every enable bit at 0, every gate must be closed once the hand-over
+  // has ended. After a core pair the register block answers no access for
+  // 28 cycles, so its sample comes late enough. After a pcs pair the read
+  // starts 13 ns after the last release, and its sample, at least half a
+  // cfg_clk period later, lies past 14 pcs_clk cycles and the cycle of the
+  // force register.
+  task automatic judge_pair(int pin, int lows[$], int gaps[$], real phase_ns, real released);
+    logic [31:0] rdata;
+    string what;
+    if (pin != PIN_CORE && $realtime < released + 13.0) #(released + 13.0 - $realtime);
+    register_read(GATE_STATUS, rdata);
+    pair_count++;
+    if (rdata[4:0] != 5'h0) begin
+      what = $sformatf("%s, pcs_clk0 rise %0.3f ns before the start: GATE_STATUS 0x%05h", series_text(lows, gaps),
+                       phase_ns, rdata);
+      $display("%0.1f ns %s reset pair %s", $realtime, pin == PIN_CORE ? "core" : "pcs", what);
+      pair_failures++;
+      if (pair_first == "") begin
+        pair_first = what;
+      end
+      clear_hung_handover();
+    end
+  endtask
+
+  // A 20-cycle pulse and one cycle high at each phase, then a 4-cycle pulse
+  // and each spacing, with the phase moved on by five twelfths from one
+  // spacing to the next.
+  task automatic pair_sweep(int pin);
+    int lows[$];
+    int gaps[$];
+    real phase_ns;
+    real start = $realtime;
+    string name = pin == PIN_CORE ? "core" : "pcs";
+    pair_count = 0;
+    pair_failures = 0;
+    pair_first = "";
+
+    for (int bin = 0; bin < PAIR_PHASES; bin++) begin
+      lows = '{20, 4};
+      gaps = '{1};
+      seek_phase(bin, phase_ns);
+      pulse_pair(pin, lows, gaps);
+      judge_pair(pin, lows, gaps, phase_ns, $realtime);
+    end
+
+    for (int spacing = 1; spacing <= PAIR_SPACINGS; spacing++) begin
+      lows = '{4, 4};
+      gaps = '{spacing};
+      seek_phase((5 * spacing) % PAIR_PHASES, phase_ns);
+      pulse_pair(pin, lows, gaps);
+      judge_pair(pin, lows, gaps, phase_ns, $realtime);
+    end
+
+    $display("%s reset pairs: %0d pairs in %0.1f ns, gates left on after %0d", name, pair_count, $realtime - start,
+             pair_failures);
+    if (pair_failures != 0) begin
+      fail($sformatf("%s reset pairs: gates left on after %0d of %0d pairs, first %s", name, pair_failures, pair_count,
+                     pair_first));
+    end
   endtask
 
   // core reset alone in mid-traffic
