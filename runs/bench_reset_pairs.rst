@@ -50,8 +50,9 @@ already follow each sweep check that the ports work afterwards.
 Results on the RTL at the head
 ------------------------------
 
-``signoff run signoff/llr_tile.toml -j 4 --only lock,design,bench`` at
-commit 80ca546 passed lock, design and bench ("bench 20 of 20 items passed,
+``signoff run signoff/llr_tile.toml -j 4 --only lock,design,bench`` on the
+testbench of commit cb61a81 (first written on a side branch, then applied
+unchanged) passed lock, design and bench ("bench 20 of 20 items passed,
 547 s", most of it the build) and ended ``SIGNOFF PARTIAL``, as it does when
 checks are left out. Times are from the run logs, with end times rounded to
 1 us by Verilator:
@@ -122,7 +123,7 @@ built and run the same way, with ``+period_ns=0.941``.
 Cost
 ----
 
-Before is the bench at commit d81110b and after the one at commit 80ca546,
+Before is the bench at commit d81110b and after the one of commit cb61a81,
 each built in the scratch folder and run 24 times in turn with the other.
 
 .. list-table::
