@@ -726,9 +726,11 @@ made. These limits remain.
   layout is first checked in the chip's DRC and LVS.
 - The SRAM's timing comes from a typical-only view, derated as given in
   section `Clocks`_.
-- Two reset hand-over mutants of the clock-crossing FIFOs survive every
-  reset series of the tile's bench. The reset-pair sweep of ``make
-  bench-fifo`` catches both, but sign-off's mutant draw does not run it.
+- One reset hand-over mutant of the clock-crossing FIFOs, drawn in a
+  receive FIFO, survives the tile's bench. Its hold runs on ``pcs_clkN``,
+  which ``core_clk`` never misses, and its hand-over stays within the 14
+  cycles given in section `Resets`_. ``make bench-fifo`` catches it with the transmit FIFO's
+  clocks, but sign-off's mutant draw does not run that testbench.
   The test of the status counters' bit 26 presets them by a force, so
   sign-off's mutant draw cannot count it.
 - The reset hand-over relies on the ratio of ``core_clk`` to ``pcs_clkN``
