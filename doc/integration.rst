@@ -15,8 +15,10 @@ The layout figures in this document are read from the routed layouts of run
 port 13 and run tile 20, built from the RTL and scripts of commit 01b8323
 (record "Layouts of the episode and FIFO reset repair: runs port 13 and tile
 20"). The recorded sign-off run at commit 49d7829 ran on the same layouts,
-byte for byte, and gave ``SIGNOFF PASS`` at both levels. The hand-off
-reports in ``views/reports/`` come from that run.
+byte for byte, and the one at commit d81110b on a rebuild of them from an
+empty build folder, whose small hand-off views are byte for byte the same.
+Both gave ``SIGNOFF PASS`` at both levels. The hand-off reports in
+``views/reports/`` come from the run at commit d81110b.
 
 Outline and orientation
 =======================
@@ -267,8 +269,9 @@ Static IR drop is limited to 3% per rail over partition and tile together,
 shared as 0.8% for the partition and 2.2% for the tile (5.6 mV and 15.4 mV at
 TT). The tile's analyses take each SRAM at 4 mW, as the requirement gives.
 The partition reads 0.177% on VDD and 0.178% on VSS (1.25 mV) at 29.60 mW in
-the recorded run at commit 49d7829. The tile read 1.86% on VDD and 1.88% on
-VSS (13.1 mV) at 256.7 mW in the same run. The specification estimates the tile at 154 mW (220 mA). The feed model
+the recorded runs at commits 49d7829 and d81110b. The tile read 1.86% on
+VDD and 1.88% on VSS (13.1 mV) at 256.7 mW in the same runs. The
+specification estimates the tile at 154 mW (220 mA). The feed model
 of the sign-off's drop check is not given in the project's documents. The
 placement stage's own analysis feeds each rail from bumps on a 50 um grid, at
 12.5 um (VDD) and 37.5 um (VSS) from the origin, each on the nearest M9
@@ -713,9 +716,10 @@ The register map and the outcome of each access are given in
 Open items and limits
 =====================
 
-Both levels passed sign-off in the recorded run at commit 49d7829. Release 1.0, with its own recorded run
-and the release bars of the sign-off command at each level, has not been
-made. These limits remain.
+Both levels gave ``SIGNOFF PASS`` in the recorded run at commit d81110b,
+but the project's own check of the partition's Liberty view fails, so the
+design is not signed off. Release 1.0, with its own recorded run and the
+release bars of the sign-off command at each level, has not been made. These limits remain.
 
 - The routing check's raw report on run tile 15 held one end-of-line
   keep-out marker at ``u_port2``'s south edge on M4, which the check did not

@@ -322,7 +322,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - n/a
      - Layouts of the repaired RTL: runs port 11 and 12, tile 16 to 19
    * - port 13
-     - routed, filled, GDS; the frozen outline; ``SIGNOFF PASS`` in the recorded run at commit 49d7829
+     - routed, filled, GDS; the frozen outline; ``SIGNOFF PASS`` in the recorded runs at commits 49d7829 and d81110b (rebuilt)
      - +23.0
      - 0
      - +6.2
@@ -332,7 +332,7 @@ counts the router's markers, and the KLayout deck where the ``decks`` group ran.
      - 64.6%
      - Layouts of the episode and FIFO reset repair: runs port 13 and tile 20
    * - tile 20
-     - on port 13; routed, ECO, GDS; ``SIGNOFF PASS`` in the recorded run at commit 49d7829
+     - on port 13; routed, ECO, GDS; ``SIGNOFF PASS`` in the recorded runs at commits 49d7829 and d81110b (rebuilt)
      - +13.9
      - 0
      - +10.7
@@ -417,7 +417,7 @@ Recorded sign-off runs
 ----------------------
 
 ``make signoff SIGNOFF_ARGS=--record`` has been run end to end as one command
-in a fresh clone from an empty build folder three times:
+in a fresh clone from an empty build folder four times:
 
 - at commit 459ad50 (layouts of runs port 7 and tile 9), in 307 minutes: 13.5
   to build both levels to GDS, 55 for the partition's whole run and 239 for
@@ -434,7 +434,14 @@ in a fresh clone from an empty build folder three times:
   327 minutes: about 25 to build both levels, 72 for the partition's
   whole run and 232 for the tile's. Both levels were ``SIGNOFF
   PASS``; every own check passed but the partition's Liberty view, so the
-  target exited 1 (record "Recorded sign-off run at commit bda5dec").
+  target exited 1 (record "Recorded sign-off run at commit bda5dec");
+- at commit d81110b (the RTL and scripts of commit 49d7829; a rebuild of
+  runs port 13 and tile 20 on a build machine new to the project, whose
+  small hand-off views are byte for byte the committed ones), in 188
+  minutes: 12 to build both levels, 46 for the partition's whole run and
+  130 for the tile's. Both levels were ``SIGNOFF PASS``; every own check
+  passed but the partition's Liberty view, so the target exited 2 (record
+  "Recorded sign-off run at commit d81110b").
 
 ``make signoff SIGNOFF_ARGS=--record`` also ran at commit 49d7829 (runs port 13 and tile 20) as
 one command in a fresh clone, in 294 minutes: 77 for the partition's whole run and 217 for the
@@ -449,4 +456,4 @@ minutes at commit 1d78904, 10 of 10 steps (with ``make bench-status``) in
 about 37 minutes at commit 52dbcdc, and 9 of 10 at commit 429c877, where the
 floorplan target check failed on the frozen-outline form of the partition's
 floorplan script; with the script as before (commit 83ba381) that check
-passed.
+passed. It passed 11 of 11 steps in 41 minutes at commit d81110b.
