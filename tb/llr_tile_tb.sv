@@ -1473,6 +1473,7 @@ module llr_tile_tb;
         return;
       end
     end
+    fail($sformatf("reset pairs: no falling core_clk edge in phase bin %0d of %0d within 200 cycles", bin, PAIR_PHASES));
   endtask
 
   task automatic pulse_pair(int pin, int lows[$], int gaps[$]);
