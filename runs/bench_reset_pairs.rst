@@ -242,8 +242,12 @@ Misses and weaknesses
   ``pcs_clk`` can be missed by the ``core_clk`` side, and the pairs stand for
   the rule at the PCS pins.
 - All runs used ``+period_ns=0.941``. The phase steps assume that a core
-  cycle moves the phase against ``pcs_clk0``, and the search gives up after
-  200 cycles and takes the phase it has.
-- Sign-off's mutant, coverage and gate-level checks were not run on this
-  bench, nor its bench check at the partition level, so the mutant verdicts
-  above are by hand.
+  cycle moves the phase against ``pcs_clk0``. A search that finds no edge in
+  the wanted bin within 200 cycles fails the run (commit dddd5b4).
+- The mutant verdicts above are by hand. Sign-off's mutant and coverage
+  checks ran on this bench later, at commit f050f73, with ``signoff run
+  --only lock,design,bench,mutants,coverage`` at both levels: the tile's
+  draw then caught line 86 in the ``reset_core`` run (20 of 20 of control),
+  and the partition's draw left line 70 and the status counters' bit 26
+  (record "Recorded sign-off run at commit d81110b", section Later commits).
+  Sign-off's gate-level check has not run on this bench.
