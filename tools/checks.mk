@@ -112,5 +112,5 @@ check-reset-x: $(RESET_X_NETLISTS) $(CHECKS)/cells/flavours
 	  log=$(CHECKS)/reset_x/seed_$$seed.log; \
 	  echo "seed $$seed: $(RESET_X_NETLISTS)"; \
 	  $(call simulate,$(CHECKS)/reset_x/files.f,llr_tile_reset_x_tb,$$seed,$$log) || status=1; \
-	  grep -E '^(X   |reset releases|[0-9]+ samples|PASS|FAIL)' $$log || status=1; \
+	  grep -E '^(X   |NOT LOW   |reset releases|[0-9]+ samples|PASS|FAIL)' $$log || status=1; \
 	done; exit $$status

@@ -46,6 +46,12 @@ equiv_run = cd $(realpath $(1)) && eqcheck --config job.yaml > run.log 2>&1 \
 # four-state simulation of a netlist or RTL: $(call simulate,FILE_LIST,TOP,SEED,LOG); exits 1 on $error or a failed assertion
 simulate = poppy sim -f $(1) --top $(2) --seed $(3) --threads 4 > $(4) 2>&1 || { tail -n 30 $(4); false; }
 
+# RTL lint under the rules for hand-written chip RTL: $(call lint,TOP,SOURCES,LOG); fails on
+# an undriven or multiply driven signal, a loop or a latch. The clock gate cell and the SRAM
+# are read from their bench models and kept as black boxes, since the gate cell is a latch.
+lint = gatesyn lint --top $(1) --rules chip --no-latches --blackbox ICGx2_ASAP7_75t_R --blackbox fakeram_256x64 \
+  --ours tb/ICGx2_ASAP7_75t_R.sv --ours tb/fakeram_256x64.sv $(2) > $(3) 2>&1 || { tail -n 30 $(3); false; }
+
 # the kit's cell models, for netlist simulation
 KIT_VERILOG_DIR := $(FLOW_HOME)/platforms/asap7/verilog
 
