@@ -46,6 +46,8 @@ help:
 	@echo "model                       protocol models"
 	@echo "bench-status                status counters across bit 26 in the simulator"
 	@echo "bench-fifo                  clock-crossing fifo resets with skewed synchronizers in the simulator"
+	@echo "bench-reset-x               tile RTL around reset in four states: control outputs known, scan outputs low"
+	@echo "lint                        RTL of each level: no undriven or multiply driven signal, loop or latch"
 	@echo "own-checks                  flat timing, clocks, SLVT share, outline and reset simulation"
 
 # A stamp holds the hashes of its inputs and is rewritten only when they change, so a stage
@@ -149,6 +151,32 @@ bench-fifo:
 	$(call simulate,$(FIFO_BENCH)/files.f,llr_port_cdc_fifo_tb,1,$(FIFO_BENCH)/sim.log)
 	grep -E 'CHECK FAILED|resets, |^BENCH' $(FIFO_BENCH)/sim.log
 	tail -n 1 $(FIFO_BENCH)/sim.log | grep -qx 'BENCH PASS'
+
+# Lint of each level's RTL: no undriven or multiply driven signal, loop or
+# latch. The tile's run reads the partition as it stands in the tile.
+LINT_DIR := $(BUILD)/lint
+
+.PHONY: lint
+lint:
+	mkdir -p $(LINT_DIR)
+	$(call lint,llr_port,$(PORT_FILES),$(LINT_DIR)/llr_port.log)
+	$(call lint,llr_tile,$(TILE_FILES),$(LINT_DIR)/llr_tile.log)
+	echo "lint: llr_port and llr_tile passed"
+
+# Four-state simulation of the tile's RTL around reset, three seeds: no
+# control output unknown and every scan output low. The same testbench runs
+# on the synthesized netlists in the own checks.
+RESET_X_BENCH := $(BUILD)/reset_x_bench
+
+.PHONY: bench-reset-x
+bench-reset-x:
+	mkdir -p $(RESET_X_BENCH)
+	printf '%s\n' $(TILE_FILES) tb/fakeram_256x64.sv tb/ICGx2_ASAP7_75t_R.sv tb/llr_tile_reset_x_tb.sv > $(RESET_X_BENCH)/files.f
+	for seed in 1 2 3; do \
+	  $(call simulate,$(RESET_X_BENCH)/files.f,llr_tile_reset_x_tb,$$seed,$(RESET_X_BENCH)/seed_$$seed.log); \
+	  grep -E '^(X   |NOT LOW   |reset releases|[0-9]+ samples|PASS|FAIL)' $(RESET_X_BENCH)/seed_$$seed.log; \
+	  grep -q '^PASS: ' $(RESET_X_BENCH)/seed_$$seed.log; \
+	done
 
 signoff-ci: signoff-bench-port signoff-bench-tile equiv-port signoff-early-port signoff-early-tile check-floorplan
 

@@ -1116,7 +1116,11 @@ free M4 track nearest to the end of its chain. Every chain is checked by a
 shift simulation of the placed netlist (``scan_shift.py``), which shifts a
 random pattern through each chain for its length plus 64 cycles and compares
 every bit at ``scan_out``, and by the floorplan check, which traces each chain
-and its clock in the placed layout.
+and its clock in the placed layout. Before the stitch, the held outputs are
+checked by the four-state simulation of the tile around reset, which requires
+every ``scan_out`` pin low on the RTL (``make bench-reset-x``) and on the
+synthesized netlists, and by the RTL lint (``make lint``), which refuses an
+undriven output.
 
 Floorplan
 =========

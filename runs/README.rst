@@ -377,7 +377,9 @@ Synthesis runs are recorded in "Trial synthesis and table depth".
 Bench and gate-level simulation faults are recorded in "Transmit stall in the error run" and
 "Far-end CRC error in gate-level model cases", the first mutant runs in "First mutant runs", and
 the reset series and timer cases in "Reset pulse series, timer changes and four survivors", and
-the reset pulse pairs of the tile bench in "Reset pulse pairs in the tile bench".
+the reset pulse pairs of the tile bench in "Reset pulse pairs in the tile bench", and the
+lint and scan-output checks that a partition scan output without a driver needed in "Scan output
+without a driver".
 The partition edge check and the abstract's cut obstructions are recorded in "Partition edges:
 the edge check, the marker at u_port1 and the cuts in the abstract". The hand-off views and
 their checks are recorded in "Hand-off views of runs port 10 and tile 15, and their checks by

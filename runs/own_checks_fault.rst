@@ -44,7 +44,9 @@ reset pin low from time 0 with its clock running, releases each at a time drawn 
 ``xbarN_tx_credit``, ``xbarN_rx_valid``, ``sop``, ``eop`` and ``error``, ``pcsN_tx_valid``,
 ``sop`` and ``eop``, ``reg_ack`` and ``reg_error``, and each partition's ``port_idle``,
 ``fifo_busy``, ``csr_ack``, ``store_req`` and ``store_we``. The simulation runs without
-specify blocks, on the kit's cell models.
+specify blocks, on the kit's cell models. The runs below sampled these 58 outputs only; the
+testbench has since also required the 44 scan outputs low at every sample (record "Scan output
+without a driver").
 
 Runs on the routed layouts
 --------------------------

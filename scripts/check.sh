@@ -26,6 +26,12 @@ step() {
 # design, bench, mutants and coverage of both levels side by side
 step function make -j 2 signoff-bench-port signoff-bench-tile
 
+# RTL of both levels: no undriven or multiply driven signal, loop or latch
+step lint make lint
+
+# tile RTL around reset in four states: control outputs known, scan outputs low
+step reset-x-rtl make bench-reset-x
+
 # status counters across bit 26
 step status-counters make bench-status
 

@@ -37,6 +37,12 @@
   logic         scan_in``n = 0; \
   wire          scan_out``n;
 
+// The RTL and the synthesized netlists hold every scan output low; the
+// chains are stitched to them only after placement, so a stitched netlist
+// is not run here.
+`define CHECK_SCAN(n) \
+  expect_low($sformatf("scan_out%0d", n), scan_out``n);
+
 `define CHECK_PORT(n) \
   expect_known($sformatf("xbar%0d_tx_ready", n), xbar``n``_tx_ready); \
   expect_known($sformatf("xbar%0d_tx_credit", n), xbar``n``_tx_credit); \
@@ -159,6 +165,15 @@ module llr_tile_reset_x_tb;
     end
   endtask
 
+  task automatic expect_low(string name, logic value);
+    if (value !== 1'b0) begin
+      misses++;
+      if (misses <= 25) begin
+        $display("NOT LOW   %s %b %s, at %.3f ns", name, value, phase, $realtime);
+      end
+    end
+  endtask
+
   task automatic check_outputs();
     samples++;
     `CHECK_PORT(0)
@@ -167,6 +182,50 @@ module llr_tile_reset_x_tb;
     `CHECK_PORT(3)
     expect_known("reg_ack", reg_ack);
     expect_known("reg_error", reg_error);
+    `CHECK_SCAN(0)
+    `CHECK_SCAN(1)
+    `CHECK_SCAN(2)
+    `CHECK_SCAN(3)
+    `CHECK_SCAN(4)
+    `CHECK_SCAN(5)
+    `CHECK_SCAN(6)
+    `CHECK_SCAN(7)
+    `CHECK_SCAN(8)
+    `CHECK_SCAN(9)
+    `CHECK_SCAN(10)
+    `CHECK_SCAN(11)
+    `CHECK_SCAN(12)
+    `CHECK_SCAN(13)
+    `CHECK_SCAN(14)
+    `CHECK_SCAN(15)
+    `CHECK_SCAN(16)
+    `CHECK_SCAN(17)
+    `CHECK_SCAN(18)
+    `CHECK_SCAN(19)
+    `CHECK_SCAN(20)
+    `CHECK_SCAN(21)
+    `CHECK_SCAN(22)
+    `CHECK_SCAN(23)
+    `CHECK_SCAN(24)
+    `CHECK_SCAN(25)
+    `CHECK_SCAN(26)
+    `CHECK_SCAN(27)
+    `CHECK_SCAN(28)
+    `CHECK_SCAN(29)
+    `CHECK_SCAN(30)
+    `CHECK_SCAN(31)
+    `CHECK_SCAN(32)
+    `CHECK_SCAN(33)
+    `CHECK_SCAN(34)
+    `CHECK_SCAN(35)
+    `CHECK_SCAN(36)
+    `CHECK_SCAN(37)
+    `CHECK_SCAN(38)
+    `CHECK_SCAN(39)
+    `CHECK_SCAN(40)
+    `CHECK_SCAN(41)
+    `CHECK_SCAN(42)
+    `CHECK_SCAN(43)
   endtask
 
   // Every reset pin is low from time 0 with its clock running, far longer
@@ -206,12 +265,12 @@ module llr_tile_reset_x_tb;
 
     $display("reset releases at %0.2f ns (core), %0.2f (cfg), %0.2f %0.2f %0.2f %0.2f (pcs0 to pcs3)",
              release_at[0], release_at[1], release_at[2], release_at[3], release_at[4], release_at[5]);
-    $display("%0d samples of 58 control outputs, %0d unknown", samples, misses);
+    $display("%0d samples of 58 control outputs and 44 scan outputs, %0d misses", samples, misses);
     if (misses) begin
-      $display("FAIL: control outputs unknown around reset");
-      $error("%0d unknown control outputs", misses);
+      $display("FAIL: control outputs unknown or scan outputs not low around reset");
+      $error("%0d misses", misses);
     end else begin
-      $display("PASS: every control output known in reset and after the release");
+      $display("PASS: every control output known and every scan output low in reset and after the release");
     end
     $finish;
   end
