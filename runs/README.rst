@@ -459,4 +459,5 @@ about 37 minutes at commit 52dbcdc, and 9 of 10 at commit 429c877, where the
 floorplan target check failed on the frozen-outline form of the partition's
 floorplan script; with the script as before (commit 83ba381) that check
 passed. It passed 11 of 11 steps in 41 minutes at commit d81110b and in 38
-minutes at commit dddd5b4.
+minutes at commit dddd5b4, and 13 of 13 (with ``make lint`` and ``make
+bench-reset-x``) in 41 minutes at commit ef0c9ec.
