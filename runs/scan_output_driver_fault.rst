@@ -14,11 +14,11 @@ and ``scan_out30`` (``u_port0`` to ``u_port3``) carry it.
 The fault was applied to a scratch clone of commit 6421fb9 that also held the
 testbench and make targets of this record, with its own build folder.
 
-Why the earlier tests passed
-----------------------------
+What each level shows of it
+---------------------------
 
 - Sign-off's bench runs in Verilator, in two states. A variable with no
-  driver starts at 0 there, the same value that the RTL holds. A five-line
+  driver starts at 0 there, the same value that the RTL holds. A small
   trial in Verilator 5.046 (one module with an undriven output, outside the
   project) read 0 without run-time options and 1 with
   ``+verilator+rand+reset+1``. The bench can't require the scan outputs low
@@ -30,8 +30,8 @@ Why the earlier tests passed
   so the equivalence proof (which compares the functional ports only), the
   gate-level runs, the layouts and the four-state reset simulation of the
   netlists cannot show the fault.
-- The four-state reset simulation sampled 58 control outputs and no scan
-  output, and ran on the synthesized netlists only, outside CI.
+- In a four-state simulation of the RTL the undriven output reads X at the
+  four tile pins.
 
 The tests added
 ---------------
